@@ -1,0 +1,152 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the
+requirements and the plan. Each finding below is a case worked through the plan that failed, the fix
+now in the specification, and the test or run that covers it. A second set of cases (S1 to S4) came
+from a later reading of the plan and the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Sort key {parity, band, column, row}: a block with the tail of k-step 3 and the head of k-step 4 in
+       bands 0 and 2 put a k-step 3 product into run 4, which came out unsorted.
+     - serious
+     - Key {empty, band, k-step, column, row}.
+     - bench run test=review, case r1
+   * - R2
+     - One parity bit per run: k-steps 1 and 3 in band 1 with k-step 2 only in band 0 built one unsorted
+       run with a repeated key.
+     - serious
+     - 4-bit k-step number on each lane, one directory entry per number, empty runs included.
+     - bench run test=review, case r2; random jobs with sparse columns
+   * - R3
+     - Chunks closed on operand fit: fifteen 16 x 16 k-steps gave about 640 products per band, past a
+       region's 512.
+     - serious
+     - The chunk closes before any k-step that would take a band past 512, counting the accumulated
+       run; only a lone k-step that cannot fit is an error.
+     - bench run test=limits (512 in a band, one past it alone and in a chunk)
+   * - R4
+     - Fold by arrival: 1.0, 2^-24, 2^-24 from runs 0, 2, 3 gave 1.0 instead of 1 + 2^-23.
+     - minor
+     - Input numbers travel with each triple; fold order ((v0 + v1) + (v2 + v3)).
+     - bench run test=review, case r4; model unit test
+   * - R5
+     - Groups streaming back to back folded eight equal keys in a row.
+     - minor
+     - The root marks each group's end; the fold unit never folds across it.
+     - bench run test=review, case r5; merge_rate on the workload
+   * - R6
+     - The result order was called key order.
+     - minor
+     - The interface states band, then column, then row.
+     - every bench run checks the exact beat sequence
+   * - R7
+     - A gate enable reset to 0 froze the packer's registers, so res_tvalid kept its power-up value.
+     - serious
+     - Every clock gate is enabled during its domain's reset; resets last at least two cycles.
+     - four-state simulation after reset (make xprop); gate-level runs from random and all-ones starts
+   * - R8
+     - op_tready high when core_rst_n fell between edges accepted a beat that the loader dropped; an
+       AHB-Lite write in the first cycle after fabric_rst_n rose was lost.
+     - serious
+     - op_tready, res_tvalid and irq gated by the asynchronously asserted reset; AHB-Lite address phase
+       captured without reset; ahb_hreadyout low until the synchronized reset releases.
+     - bench run test=resets
+   * - R9
+     - A fabric reset just after a START tore the configuration crossing; a core reset during a START
+       could run the job twice or not at all.
+     - serious
+     - Holding registers without reset; each side drops its request while the other is in reset and
+       re-requests only after the acknowledge is seen low; abandoned jobs are reported.
+     - bench run test=resets
+   * - R10
+     - After an error the next job took the failed job's remaining beats; a core reset mid-tile left the
+       writer's packet open.
+     - serious
+     - Discard to op_tlast after an error; errored tile closed with res_tlast and an error mark; source
+       and writer share core_rst_n (integration notes).
+     - bench run test=errors (malformed stream then a good job); test=resets
+   * - R11
+     - Repeated or descending indices built runs with repeats or out of order.
+     - minor
+     - The loader checks strict ascent and the header counts; op_tlast early or late is a format error.
+     - bench run test=errors, one case each
+   * - R12
+     - A 55 x 84 um engine tile left a 21.6 um channel at 83 to 95% after growth.
+     - serious
+     - Engines at a 62 um pitch with a 29 um channel, spill allowed into the middle strip, west region
+       narrowed to about 85 um.
+     - floorplan check (engine channel utilization); placed timing of the leaf prefetch paths
+   * - R13
+     - Sign-off would count the fakeram Liberty power and the specification's figures together
+       (273 mW against 120 mW).
+     - serious
+     - Run-time Liberty copies without power tables, named in sign-off's macro entries.
+     - sign-off power report, macro power 120 mW (first full pass)
+   * - R14
+     - One feed point per bump gave about 3.1% drop on average and 5% over the engines.
+     - serious
+     - Feed points along the M9 strap under each 16 um pad, wider engine tiles, denser straps over the
+       engine rows.
+     - sign-off ir check on the first routed layout
+   * - R15
+     - The cell setting allows 240,000 synthesized cells against the planned 80,000.
+     - serious
+     - None: the setting is a ceiling on purpose; the planned size stays 80,000.
+     - cell count per unit at first synthesis (runs/)
+   * - R16
+     - The stage budget was stated in derated delay.
+     - minor
+     - About 550 ps of Liberty delay per stage at 652 ps and 524 ps at 625 ps.
+     - placed timing at SS (runs/)
+   * - R17
+     - A base near the 35% SLVT cap leaves the ECO nothing to swap.
+     - minor
+     - The base stays at or under about 25% SLVT.
+     - Vt-mix check on the base revision
+   * - R18
+     - Stated drain and issue rates were optimistic.
+     - minor
+     - Both rates stated; neither is a target.
+     - none needed
+   * - R19
+     - The plan said the kit had no model of fakeram_256x64.
+     - minor
+     - Corrected: the kit ships one.
+     - none needed
+   * - S1
+     - 512 k-steps of 2 A entries and 1 B entry fill one set, but the generator needs a record of about
+       76 bits for each k-step, and empty k-steps have no bound at all. A private record limit in the
+       loader would cut sets differently from the model.
+     - serious
+     - A set holds at most 15 k-steps, empty ones included; the limit is in the interface and the model.
+     - bench run test=limits (many tiny k-steps)
+   * - S2
+     - A two-cycle core reset during a START handshake released the core while its synchronizer still
+       showed the old request, so the core started the abandoned job.
+     - serious
+     - Each side's in-reset flag stays set until its synchronizer has shown the other's request low, and
+       the core ignores requests while its flag is set.
+     - bench run test=resets (short core reset during START)
+   * - S3
+     - An AHB-Lite write whose data phase was cut by fabric_rst_n was carried out after the reset with
+       whatever data the master then drove.
+     - serious
+     - The captured transfer-valid flag is cleared directly by fabric_rst_n; address and control stay
+       without reset.
+     - bench run test=resets (fabric reset in a write data phase)
+   * - S4
+     - An error found after op_tlast was accepted made the loader discard the next job's stream.
+     - serious
+     - The loader records op_tlast and discards only when it has not been accepted; otherwise op_tready
+       stays low until the next START.
+     - bench run test=errors (capacity error after op_tlast, then a good job)

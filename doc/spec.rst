@@ -1,0 +1,273 @@
+Scutum-SPGEMM specification
+===========================
+
+Scutum-SPGEMM is the outer-product sparse matrix-multiply engine of the data-center sparse-tensor
+accelerator. The die carries 64 of them, and each computes one output tile of C = A x B per job. It
+is built flat in ASAP7, closed at 652 ps on the core clock, and then raised to 625 ps by timing ECO on
+the routed database. The ports, registers and the exact arithmetic are in the interface document; this
+document covers how the block works, its memories, clocks, floorplan and budgets.
+
+The outer-product dataflow follows "FullSparse: A Sparse-Aware GEMM Accelerator with Online Sparsity
+Prediction", section 3 (Architecture Overview). Its dense mode and its sparsity predictor are not part
+of this block.
+
+Dataflow
+--------
+
+A job streams k-steps in order. A k-step is column k of A, as its nonzeros in ascending row, followed by
+row k of B in ascending column. Every product a(i,k) b(k,j) becomes a triple keyed by (row i, column j),
+and triples of equal key are summed. The tile leaves band by band, and within a band by column and then
+row.
+
+The operand loader unpacks the stream into whichever of the two operand sets is idle, two elements a
+cycle. It checks every k-step against its header and checks that the indices strictly ascend. While it
+writes a k-step it counts the k-step's A entries in each band, and keeps that count in the k-step's
+record beside the A and B counts. A set holds at most 15 records. While the pair generator works on one
+set, the loader fills the other.
+
+The pair generator walks each k-step column-major: for each B entry in ascending column it takes every A
+entry in ascending row. Within a band this order is already sorted by (column, row). The generator
+issues up to eight pairs a cycle on the multiplier lanes, and never more than two of one band, which is
+the write rate of one run region. Each lane carries its row band and the 4-bit number of its k-step
+within the chunk. Before each k-step the generator applies the chunk rule of the interface document
+(section Job limits and chunking), using the per-band counts of the record and the engines' accumulated
+run lengths.
+
+Eight multiplier lanes form exact FP32 products of BF16 operands in three cycles. A BF16 significand has
+8 bits, so the 16-bit product always fits FP32's 24 bits and needs no rounding.
+
+The bitonic sorter orders each cycle's block of eight on the key {empty, band, k-step, column, row}.
+Idle lanes go last, each band's products sit in adjacent lanes, and within a band the earlier k-step
+comes first. The row-band distributor cuts the block into per-band segments of at most two products and
+sends each to its engine.
+
+Each merge engine owns one band and four run banks. Banks 0 and 1 form region 0 and banks 2 and 3
+region 1. A region holds 512 triples striped over its two banks by address bit 0, so two consecutive
+triples always land in different banks. The run directory holds 16 entries a region: entry 0 is the
+accumulated run, and entry n the run of the chunk's k-step n. During the product phase the engine
+appends each product to its k-step's run in the region that holds the accumulated run. k-steps arrive in
+order, so the runs lie one after another.
+
+After the product phase the passes of the interface document (section Summation order) merge the runs.
+A pass reads one region through the four-way merge tree and writes the other. The tree has two leaf
+nodes and a root, each with a two-entry output buffer, so that a node's compare, select and pop stay in
+one cycle with registered handshakes. On equal keys the lower input goes first. Every triple carries its
+2-bit input number to the fold unit, and the root marks the end of each group of four runs, so the fold
+unit never sums across groups although the tree streams from one group into the next without draining.
+The fold unit sums up to four equal keys with one pipelined FP32 adder in the order
+((v0 + v1) + (v2 + v3)). A pair order needs three additions for four terms spread over four input
+cycles, so one adder keeps up with one triple a cycle, whereas a left fold would stall the tree on every
+repeated key.
+
+After the last chunk, the result packer reads each band's final run in band order, two triples a cycle,
+and packs eight triples into each 512-bit beat.
+
+The reference model (model/) reproduces all of this exactly: the set and chunk cuts, runs, passes,
+tie-break, input numbers and fold order. The result therefore depends on the data alone and never on
+timing.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - operand bank read, lane assembly
+     - 2
+   * - multiplier lane
+     - 3
+   * - sorter, one compare-exchange level a stage
+     - 6
+   * - distributor, per-band compaction
+     - 1
+   * - transport to the engine's input register
+     - 1
+   * - run bank write
+     - 1
+
+A product takes nine cycles from sorter input to run-bank write and never stalls, because nothing
+downstream of the pair generator has backpressure. The sequencer starts the first pass of a chunk 16
+cycles after the generator's last lane, which covers the 12 cycles from the lane registers to the
+banks with margin. The engine asserts in simulation that no product arrives during a pass.
+
+Merge rate
+----------
+
+Each engine retires one triple a cycle in a pass, so a pass over N evenly spread triples takes about
+N/6 cycles. The engines run a pass together, and the pass ends when the last of them finishes. The
+counters PASS_TRIPLES and PASS_CYCLES give the merge rate, and the goal is at least 5.4 triples per
+pass cycle on the testbench's sustained workload, whose bands are evenly filled.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Count
+   * - merge engine: run writer, directory, leaf prefetch, tree, fold unit, FP32 adder
+     - spg_merge_engine
+     - 6
+   * - bitonic sorter
+     - spg_sorter
+     - 1
+   * - row-band distributor
+     - spg_distributor
+     - 1
+   * - multiplier lane
+     - spg_mult_lane
+     - 8
+   * - pair generator
+     - spg_pair_gen
+     - 1
+   * - operand loader
+     - spg_operand_loader
+     - 1
+   * - result packer
+     - spg_result_packer
+     - 1
+   * - AHB-Lite registers, crossings
+     - spg_regs
+     - 1
+   * - pass sequencer, core side of the crossings
+     - spg_sequencer
+     - 1
+
+The sizing parameter MERGE_ENGINES (3 to 8) sets the number of bands and engines. Wrappers hold every
+macro, clock gate and synchronizer: spg_operand_bank, spg_run_bank, spg_clock_gate, spg_sync and
+spg_reset_sync.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Use
+     - Count
+     - Size (um)
+   * - fakeram7_256x32
+     - operand banks, two sets of four A banks and two B banks
+     - 12
+     - 8.36 x 42.0
+   * - fakeram_256x64
+     - run banks, four per engine
+     - 24
+     - 16.72 x 42.0
+
+Both are single-port with every pin on the left edge on M4, and each takes one access a cycle. An A
+entry with set index i lies in A bank i mod 4 at word i / 4, so the generator reads four consecutive A
+entries a cycle; B entry j lies in B bank j mod 2. Read data is registered right at the macro, because
+the access alone takes 218 ps of the cycle. Both macros have a typical view only, so timing carries a 10%
+derate on them and every figure that rests on them is an estimate. The kit's Liberty gives both the same
+placeholder power, so the flow writes run-time copies without power tables, and sign-off adds the
+specification's 4 mW per 256x64 and 2 mW per 256x32: 24 x 4 + 12 x 2 = 120 mW of macros.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (setup, hold)
+   * - core_clk
+     - 652 ps, 625 ps after the ECO
+     - 20 ps, 8 ps
+   * - fabric_clk
+     - 1.25 ns
+     - 35 ps, 8 ps
+
+The core clock is the memory-fabric clock, one sixth of the HBM3E pin rate (9.2 Gb/s gives 1.533 GHz).
+The fabric clock carries AHB-Lite and is asynchronous to it. Each domain's reset is asserted
+asynchronously and released through spg_reset_sync. Every other register resets synchronously from the
+synchronized reset, because ASAP7 has no scan flip-flop with an asynchronous reset. The exception is the
+AHB-Lite transfer-valid flag, which fabric_rst_n clears directly so that a transfer cut off by the
+reset is dropped. Every clock gate is enabled while its domain is in reset, so gated registers see the
+reset.
+
+Configuration crosses to the core at START under a four-phase request and acknowledge, from holding
+registers without reset that stay stable while the request is up. Completion status and counters return
+the same way. Each side keeps a flag that says it is in reset. The flag is set by the reset and cleared
+only once that side has seen the other side's request low, and in the core not before eight cycles
+have passed. Each side synchronizes the other's flag, drops its own request while the other is in
+reset, and ignores the other's request while its own flag is set. A short core reset during a START
+handshake therefore cannot make the core take the old request as a new one.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case
+     - Clocks
+   * - func
+     - scan_en = 0, test_mode = 0
+     - core_clk 652 ps, fabric_clk 1.25 ns
+   * - shift
+     - scan_en = 1, test_mode = 1
+     - both at 5 ns (200 MHz)
+
+Scan is full, with 16 chains stitched in the layout: chains 0 to 14 on core_clk and chain 15 on
+fabric_clk. No chain crosses a domain or ends on a synchronizer's first stage. The scan flip-flop
+SDFHx1 has only an inverted output, so the chains invert. test_mode bypasses the reset synchronizers.
+Clock gates sit on every engine, the product path (pair generator, multipliers, sorter, distributor),
+the loader and the packer, with their test enable on scan_en.
+
+Floorplan
+---------
+
+The core is a 4:3 rectangle at 58% utilization, counted as standard-cell area plus macro area over
+core area from the scan-inserted netlist. The macros alone take 12 x 351 + 24 x 702 = 21,067 um2. Data
+flows from west to east.
+
+.. code-block:: text
+
+    north | OB OB OB OB OB OB |  [ME0]        [ME1]        [ME2]        |
+          |  loader           |                                         |
+    west  |  pair gen  mult   sorter  distributor  ==== bus ====  packer  | east
+    op_*  |                   |                                         | res_*
+          | OB OB OB OB OB OB |  [ME3]        [ME4]        [ME5]        |
+    south |       ahb_*, irq, clocks, resets, scan (regs, sequencer)      |
+      [MEn] = RB RB | engine logic | RB RB, two banks stacked each side
+
+Macros stand upright in R0 or MY so that their M4 pins face the channel that uses them. The operand
+banks lie in the west region as facing pairs in a north and a south row, with the loader and pair
+generator between them. Each engine's four run banks form two stacked pairs either side of its own
+logic channel of about 29 um, so that the engine's cells and hold buffers stay under 55% of it, and the
+leaf prefetch registers lie within 20 um of the pins. The engines stand three along the north edge and
+three along the south edge at a pitch of about 62 um, and the strip between the rows carries the
+distributor's bus and the drain bus to the packer at the east edge. The multipliers, sorter and
+distributor sit at mid-height, the sorter as one compact block because its stages swap 56-bit triples
+across lanes. The registers and the sequencer sit by the south edge near the AHB-Lite pins.
+
+The power grid has M1 rails, M5 and M6 straps over the cells and across the macros' M4 supply stripes,
+M7 straps, and the die's grid on M8 and M9. Signals stay on M1 to M7. The die's bumps are assumed on a
+40 um pitch for each rail, each a 16 um pad over an M9 strap, and sign-off feeds each rail at points
+along the strap under each pad. The limit is 2.5% static drop on each rail. The estimate is about
+120 mW of macros and 55 mW of logic in 0.059 mm2, close to 3 W/mm2 on average and 4 W/mm2 over the
+engine rows, so the straps over the engine rows are at half the pitch used elsewhere.
+
+Timing budget
+-------------
+
+At 652 ps, the setup uncertainty (20 ps) and about 30 ps of skew leave 602 ps. The 5% derate applies to
+the data path and to the uncommon part of the launch and capture clock paths, about 25 ps for 500 ps of
+insertion, so a stage has about 550 ps of Liberty delay at SS, 0.63 V, 100 C for clock-to-output, logic
+and setup. At 625 ps it has about 524 ps. LVT is the base flavour, SLVT is used only where a path needs
+it, and RVT takes paths with slack. The cap is 35% SLVT cells in both revisions, so the base stays at or
+under about 25% to leave the ECO room to swap Vt. The base aims at 15 ps of setup slack on core_clk, so
+that the ECO to 625 ps starts from a small deficit.
+
+The port budgets are the specification's: operand inputs arrive at 50% of the core period and op_tready
+leaves at 50%, result outputs at 40% and res_tready arrives at 40%, AHB-Lite inputs at 560 ps and outputs
+at 625 ps of the fabric period. Every port is driven by BUFx4_ASAP7_75t_R and loaded with 5 fF. Every
+port-facing path therefore has one register at the port and little logic.
