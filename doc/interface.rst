@@ -279,8 +279,9 @@ responses have no wait state. Unmapped addresses read as 0 and ignore writes.
      - RO
      - Triples sent in the last tile
 
-All registers reset to 0 except BAND_LIMIT. A write of START=1 while BUSY or CORE_IN_RESET is set gets a
-two-cycle ERROR response and has no effect. Otherwise it sets BUSY and clears DONE, ERROR, ABANDONED and
+All registers reset to 0 except BAND_LIMIT. A write to CONTROL while BUSY or CORE_IN_RESET is set gets a
+two-cycle ERROR response and has no effect, whatever its data, because the write data arrives too late
+in the cycle to steer the response. Otherwise it sets BUSY and clears DONE, ERROR, ABANDONED and
 ERROR_CODE. At completion BUSY falls, DONE rises, ERROR and ERROR_CODE give the job's outcome, the four
 counters take the job's values, and IRQ_STATUS.DONE (and ERROR, for an errored job) is set. DONE, ERROR
 and ABANDONED then hold until the next START.
@@ -307,7 +308,9 @@ either starts its job once after the reset or ends as abandoned; it never starts
 A fabric reset alone clears the registers and lowers irq and ahb_hreadyout. A running job carries on,
 and when it completes, its completion (DONE, the error code and the counters) appears in STATUS after
 the fabric reset has ended, with IRQ_STATUS set accordingly. The band limits return to their reset
-values, which the running job does not see. An AHB-Lite transfer whose data phase is cut by
+values, which the running job does not see. A START written after the fabric reset while that job
+still runs is accepted and waits until the core is free; the old job's completion is then dropped, and
+STATUS shows only the new job. An AHB-Lite transfer whose data phase is cut by
 fabric_rst_n is discarded. ahb_hreadyout stays low in a data phase until the fabric reset has been
 released internally, so a transfer that the master starts in the first cycle after fabric_rst_n rises
 is completed after a short wait, never lost.
@@ -321,8 +324,10 @@ Requests that meet
 
    * - Case
      - Outcome
-   * - START while a job runs
+   * - A write to CONTROL while a job runs
      - ERROR response, the running job is unaffected
+   * - START after a fabric reset while the core still runs the old job
+     - accepted, started when the core is free; the old job's completion is dropped
    * - START while the core is in reset
      - ERROR response
    * - IRQ_STATUS write-one-to-clear in the same cycle as an event on that bit
