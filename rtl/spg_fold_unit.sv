@@ -1,0 +1,231 @@
+// Fold unit: sums the values of equal keys leaving the merge tree in a row (at most four, in ascending
+// input order) as ((v0 + v1) + (v2 + v3)), missing terms left out, on one adder of latency L = 4. A
+// collector gathers a key's terms until the next key or an end-of-group mark closes the record into a
+// line of 2L+1 stages, so every record leaves in key order. Adds use fixed slots after the close (two
+// terms slot 0, three terms 0 and L, four terms 0, 1 and L+1); a taken slot stalls the tree a cycle.
+module spg_fold_unit (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        clear,
+  input  logic        in_valid,
+  input  logic        in_end,
+  input  logic [57:0] in_data,
+  output logic        in_ready,
+  output logic        out_valid,
+  output logic        out_has_triple,
+  output logic        out_group_end,
+  output logic [55:0] out_triple
+);
+
+  localparam int LATENCY = 4;
+  localparam int LINE = 2 * LATENCY + 1;
+
+  // Collector
+  logic        collect_valid;
+  logic [23:0] collect_key;
+  logic [3:0]  present;
+  logic [31:0] value [4];
+
+  // Adder slots reserved for the current and the next L cycles
+  logic [LATENCY:0] reserved;
+
+  // Term count of the collected key, minus one
+  logic [1:0] terms;
+  logic       multiple;
+  logic       four;
+
+  assign terms = 2'({1'b0, present[0]} + {1'b0, present[1]} + {1'b0, present[2]} + {1'b0, present[3]} - 2'd1);
+  assign multiple = collect_valid & (terms != 2'd0);
+  assign four = collect_valid & (terms == 2'd3);
+
+  // Token handling
+  logic [1:0]  token_input;
+  logic [23:0] token_key;
+  logic        accept;
+  logic        same_key;
+  logic        close;
+  logic        empty_end;
+
+  assign token_input = in_data[57:56];
+  assign token_key = in_data[55:32];
+  assign in_ready = ~((reserved[0] & multiple) | (reserved[1] & four));
+  assign accept = in_valid & in_ready;
+  assign same_key = collect_valid & ~in_end & (token_key == collect_key);
+  assign close = accept & collect_valid & ~same_key;
+  assign empty_end = accept & in_end & ~collect_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      collect_valid <= 1'b0;
+      present <= 4'd0;
+    end else if (accept) begin
+      if (in_end) begin
+        collect_valid <= 1'b0;
+        present <= 4'd0;
+      end else if (same_key) begin
+        present[token_input] <= 1'b1;
+      end else begin
+        collect_valid <= 1'b1;
+        present <= 4'd1 << token_input;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept & ~in_end) begin
+      collect_key <= token_key;
+      value[token_input] <= in_data[31:0];
+    end
+  end
+
+  // Operands of a closing record
+  logic        left_pair;
+  logic        right_pair;
+  logic        left_any;
+  logic [31:0] left_value;
+  logic [31:0] right_value;
+  logic [31:0] first_x;
+  logic [31:0] first_y;
+  logic [31:0] line_value;
+
+  assign left_pair = present[0] & present[1];
+  assign right_pair = present[2] & present[3];
+  assign left_any = present[0] | present[1];
+  assign left_value = present[0] ? value[0] : value[1];
+  assign right_value = present[2] ? value[2] : value[3];
+
+  always_comb begin
+    if (left_pair) begin
+      first_x = value[0];
+      first_y = value[1];
+    end else if (right_pair) begin
+      first_x = value[2];
+      first_y = value[3];
+    end else begin
+      first_x = left_value;
+      first_y = right_value;
+    end
+  end
+
+  always_comb begin
+    case (terms)
+      2'd3: line_value = value[2];
+      2'd2: line_value = left_pair ? right_value : left_value;
+      default: line_value = left_any ? left_value : right_value;
+    endcase
+  end
+
+  // Line
+  logic        line_valid [1:LINE];
+  logic        line_has_triple [1:LINE];
+  logic        line_group_end [1:LINE];
+  logic [1:0]  line_terms [1:LINE];
+  logic [23:0] line_key [1:LINE];
+  logic [31:0] line_data [1:LINE];
+  logic [31:0] line_extra;
+  logic [31:0] adder_sum;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      for (int k = 1; k <= LINE; k++) begin
+        line_valid[k] <= 1'b0;
+      end
+    end else begin
+      line_valid[1] <= close | empty_end;
+      for (int k = 2; k <= LINE; k++) begin
+        line_valid[k] <= line_valid[k-1];
+      end
+    end
+  end
+
+  // A record's data field carries its single term, then its first sum; line_extra holds v3 for the
+  // second pair add of a four-term record.
+  always_ff @(posedge clk) begin
+    line_has_triple[1] <= close;
+    line_group_end[1] <= in_end;
+    line_terms[1] <= terms;
+    line_key[1] <= collect_key;
+    line_data[1] <= line_value;
+    line_extra <= value[3];
+    for (int k = 2; k <= LINE; k++) begin
+      line_has_triple[k] <= line_has_triple[k-1];
+      line_group_end[k] <= line_group_end[k-1];
+      line_terms[k] <= line_terms[k-1];
+      line_key[k] <= line_key[k-1];
+    end
+
+    // Sums join the line as they leave the adder
+    for (int k = 2; k <= LINE; k++) begin
+      if ((k == LATENCY + 1) && line_terms[k-1][0]) begin
+        line_data[k] <= adder_sum;
+      end else if ((k == LINE) && (line_terms[k-1] == 2'd2)) begin
+        line_data[k] <= adder_sum;
+      end else begin
+        line_data[k] <= line_data[k-1];
+      end
+    end
+  end
+
+  // Adder slots. The operand selects are registered a cycle ahead, since they fan out to all 64
+  // operand bits in front of the adder's first stage.
+  logic second_pair;
+  logic three_level;
+  logic four_level;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      reserved <= '0;
+      second_pair <= 1'b0;
+      three_level <= 1'b0;
+      four_level <= 1'b0;
+    end else begin
+      second_pair <= close & (terms == 2'd3);
+      three_level <= line_valid[LATENCY-1] & line_has_triple[LATENCY-1] & (line_terms[LATENCY-1] == 2'd2);
+      four_level <= line_valid[LATENCY] & line_has_triple[LATENCY] & (line_terms[LATENCY] == 2'd3);
+      for (int k = 0; k < LATENCY; k++) begin
+        reserved[k] <= reserved[k+1];
+      end
+      reserved[LATENCY] <= close & (terms == 2'd3);
+      if (close & (terms == 2'd3)) begin
+        reserved[0] <= 1'b1;
+      end
+      if (close & (terms == 2'd2)) begin
+        reserved[LATENCY-1] <= 1'b1;
+      end
+    end
+  end
+
+  // Adder
+  logic [31:0] adder_a;
+  logic [31:0] adder_b;
+
+  always_comb begin
+    if (second_pair) begin
+      adder_a = line_data[1];
+      adder_b = line_extra;
+    end else if (three_level) begin
+      adder_a = adder_sum;
+      adder_b = line_data[LATENCY];
+    end else if (four_level) begin
+      adder_a = line_data[LATENCY+1];
+      adder_b = adder_sum;
+    end else begin
+      adder_a = first_x;
+      adder_b = first_y;
+    end
+  end
+
+  spg_fp32_adder u_adder (
+    .clk (clk),
+    .a   (adder_a),
+    .b   (adder_b),
+    .sum (adder_sum)
+  );
+
+  // Output
+  assign out_valid = line_valid[LINE];
+  assign out_has_triple = line_has_triple[LINE];
+  assign out_group_end = line_group_end[LINE];
+  assign out_triple = {line_key[LINE], (line_terms[LINE] == 2'd3) ? adder_sum : line_data[LINE]};
+
+endmodule

@@ -1,0 +1,247 @@
+// Leaf prefetch: reads the current region's runs into one queue per merge-tree input. In a pass input i
+// walks entry 4g+i of each group g and closes each run with an end mark; in a drain inputs 0 and 1 read
+// the even and odd addresses of entry 0. Each bank's read slot goes to an input whose next address lies
+// in that bank and whose queue has a credit left, counting reads in flight, hungry inputs first. Read
+// data arrives three cycles after the grant, and end marks travel on the same delay behind the reads.
+module spg_leaf_prefetch #(
+  parameter int DEPTH = 5
+) (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         clear,
+  input  logic         pass_start,
+  input  logic [2:0]   pass_groups,
+  input  logic         drain_start,
+  input  logic [159:0] entry_end,
+  output logic [1:0]   read_enable,
+  output logic [15:0]  read_address,
+  input  logic [111:0] read_data,
+  input  logic [3:0]   pop,
+  output logic [3:0]   head_valid,
+  output logic [3:0]   head_end,
+  output logic [223:0] head_triple
+);
+
+  localparam int CREDIT_BITS = $clog2(DEPTH + 1);
+
+  // Stage kinds
+  localparam logic [1:0] NONE = 2'd0;
+  localparam logic [1:0] READ_EVEN = 2'd1;
+  localparam logic [1:0] READ_ODD = 2'd2;
+  localparam logic [1:0] MARK = 2'd3;
+
+  // Walk mode
+  logic       stride_two;
+  logic [1:0] last_group;
+  logic [9:0] group_one_start;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stride_two <= 1'b0;
+      last_group <= 2'd0;
+    end else if (pass_start) begin
+      stride_two <= 1'b0;
+      last_group <= 2'(pass_groups - 3'd1);
+    end else if (drain_start) begin
+      stride_two <= 1'b1;
+      last_group <= 2'd0;
+    end
+  end
+
+  // Entries 0..3 take the pass output from the first cycle on, so we keep the end of entry 3 as the
+  // start of entry 4.
+  always_ff @(posedge clk) begin
+    if (pass_start) begin
+      group_one_start <= entry_end[39:30];
+    end
+  end
+
+  // Input state
+  logic [3:0]             active;
+  logic [3:0]             more;
+  logic [1:0]             group [4];
+  logic [9:0]             pointer [4];
+  logic [9:0]             run_end [4];
+  logic [CREDIT_BITS-1:0] used [4];
+  logic [1:0]             stage1 [4];
+  logic [1:0]             stage2 [4];
+  logic [1:0]             stage3 [4];
+
+  // Requests
+  logic [3:0] want_read;
+  logic [3:0] want_mark;
+  logic [3:0] finished;
+  logic [3:0] hungry;
+  logic [3:0] candidate [2];
+  logic [3:0] grant [2];
+  logic [3:0] grant_read;
+
+  for (genvar i = 0; i < 4; i++) begin : g_request
+    logic room;
+
+    assign room = (used[i] < CREDIT_BITS'(DEPTH));
+    assign want_read[i] = active[i] & room & more[i];
+    assign want_mark[i] = active[i] & room & ~more[i] & ~stride_two;
+    assign finished[i] = active[i] & ~more[i] & stride_two;
+    assign hungry[i] = (used[i] < CREDIT_BITS'(2));
+    assign candidate[0][i] = want_read[i] & ~pointer[i][0];
+    assign candidate[1][i] = want_read[i] & pointer[i][0];
+  end
+
+  // Bank arbitration
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    logic [3:0] urgent;
+    logic [3:0] chosen;
+
+    assign urgent = candidate[b] & hungry;
+    assign chosen = (urgent != 4'd0) ? urgent : candidate[b];
+    assign grant[b] = chosen & ~(chosen - 4'd1);
+    assign read_enable[b] = (grant[b] != 4'd0);
+
+    always_comb begin
+      read_address[8*b +: 8] = 8'd0;
+      for (int i = 0; i < 4; i++) begin
+        if (grant[b][i]) begin
+          read_address[8*b +: 8] = pointer[i][8:1];
+        end
+      end
+    end
+  end
+
+  assign grant_read = grant[0] | grant[1];
+
+  // Input walk
+  for (genvar i = 0; i < 4; i++) begin : g_input
+    logic [9:0] first_start;
+    logic [9:0] next_start;
+    logic [9:0] next_end;
+
+    // Entry i, then entry 4(g+1)+i at the end of group g
+    if (i == 0) begin : g_first
+      assign first_start = 10'd0;
+    end else begin : g_later
+      assign first_start = entry_end[10*(i-1) +: 10];
+    end
+
+    always_comb begin
+      case (group[i])
+        2'd0: next_end = entry_end[10*(4+i) +: 10];
+        2'd1: next_end = entry_end[10*(8+i) +: 10];
+        default: next_end = entry_end[10*(12+i) +: 10];
+      endcase
+    end
+
+    if (i == 0) begin : g_next_first
+      always_comb begin
+        case (group[i])
+          2'd0: next_start = group_one_start;
+          2'd1: next_start = entry_end[70 +: 10];
+          default: next_start = entry_end[110 +: 10];
+        endcase
+      end
+    end else begin : g_next_later
+      always_comb begin
+        case (group[i])
+          2'd0: next_start = entry_end[10*(3+i) +: 10];
+          2'd1: next_start = entry_end[10*(7+i) +: 10];
+          default: next_start = entry_end[10*(11+i) +: 10];
+        endcase
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst | clear) begin
+        active[i] <= 1'b0;
+      end else if (pass_start) begin
+        active[i] <= 1'b1;
+      end else if (drain_start) begin
+        active[i] <= (i < 2);
+      end else if (finished[i] | (want_mark[i] & (group[i] == last_group))) begin
+        active[i] <= 1'b0;
+      end
+    end
+
+    logic [9:0] stepped;
+
+    assign stepped = pointer[i] + (stride_two ? 10'd2 : 10'd1);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        group[i] <= 2'd0;
+        more[i] <= 1'b0;
+      end else if (pass_start) begin
+        group[i] <= 2'd0;
+        more[i] <= (first_start < entry_end[10*i +: 10]);
+      end else if (drain_start) begin
+        group[i] <= 2'd0;
+        more[i] <= (10'(i) < entry_end[9:0]);
+      end else if (grant_read[i]) begin
+        more[i] <= (stepped < run_end[i]);
+      end else if (want_mark[i] & (group[i] != last_group)) begin
+        group[i] <= group[i] + 2'd1;
+        more[i] <= (next_start < next_end);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (pass_start) begin
+        pointer[i] <= first_start;
+        run_end[i] <= entry_end[10*i +: 10];
+      end else if (drain_start) begin
+        pointer[i] <= 10'(i);
+        run_end[i] <= entry_end[9:0];
+      end else if (grant_read[i]) begin
+        pointer[i] <= stepped;
+      end else if (want_mark[i] & (group[i] != last_group)) begin
+        pointer[i] <= next_start;
+        run_end[i] <= next_end;
+      end
+    end
+
+    // Read pipeline and credits
+    logic [1:0]  kind;
+    logic        push;
+    logic [55:0] push_triple;
+
+    always_comb begin
+      if (grant_read[i]) begin
+        kind = pointer[i][0] ? READ_ODD : READ_EVEN;
+      end else if (want_mark[i]) begin
+        kind = MARK;
+      end else begin
+        kind = NONE;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst | clear) begin
+        stage1[i] <= NONE;
+        stage2[i] <= NONE;
+        stage3[i] <= NONE;
+        used[i] <= '0;
+      end else begin
+        stage1[i] <= kind;
+        stage2[i] <= stage1[i];
+        stage3[i] <= stage2[i];
+        used[i] <= used[i] + CREDIT_BITS'(kind != NONE) - CREDIT_BITS'(pop[i]);
+      end
+    end
+
+    assign push = (stage3[i] != NONE);
+    assign push_triple = (stage3[i] == READ_ODD) ? read_data[111:56] : read_data[55:0];
+
+    spg_prefetch_queue #(.DEPTH(DEPTH)) u_queue (
+      .clk         (clk),
+      .rst         (rst),
+      .clear       (clear),
+      .push        (push),
+      .push_end    (stage3[i] == MARK),
+      .push_triple (push_triple),
+      .pop         (pop[i]),
+      .head_valid  (head_valid[i]),
+      .head_end    (head_end[i]),
+      .head_triple (head_triple[56*i +: 56])
+    );
+  end
+
+endmodule
