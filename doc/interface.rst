@@ -217,9 +217,9 @@ in STATUS and completes the job as usual.
        (acc[b] + p[b] > 512)
 
 After an error, if the job's op_tlast beat has not yet been accepted, the engine accepts and discards
-beats up to and including it, so the operand source is never left holding a beat of the failed job. If
-op_tlast has already been accepted, op_tready stays low until the next START, and the next job's
-stream is left untouched. When one job holds both a stream error (codes 1 to 3) and a capacity error,
+beats up to and including it, so the operand source is never left holding a beat of the failed job,
+and the job completes only once that beat has been taken. If op_tlast has already been accepted,
+op_tready stays low until the next START, and the next job's stream is left untouched. When one job holds both a stream error (codes 1 to 3) and a capacity error,
 which of the two is reported is free.
 
 Registers

@@ -115,6 +115,7 @@ module spg_sequencer #(
     CHUNK_END,
     ABORT,
     PACK,
+    TLAST_WAIT,
     OFFER_WAIT,
     OFFER,
     OFFER_ACK_LOW,
@@ -233,8 +234,21 @@ module spg_sequencer #(
 
           PACK: begin
             if (pack_done) begin
-              job_active <= 1'b0;
               packer_active <= 1'b0;
+              if (error_seen & ~loader_tlast_seen) begin
+                state <= TLAST_WAIT;
+              end else begin
+                job_active <= 1'b0;
+                state <= OFFER_WAIT;
+              end
+            end
+          end
+
+          // An errored job completes only once its stream has been discarded up to op_tlast, so
+          // that a START after the completion never takes the tail of the old stream.
+          TLAST_WAIT: begin
+            if (loader_tlast_seen) begin
+              job_active <= 1'b0;
               state <= OFFER_WAIT;
             end
           end
