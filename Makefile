@@ -1,0 +1,84 @@
+# Scutum-SPGEMM build: synthesis, equivalence, Liberty copies and the layout stages of flow/flow.mk
+
+DESIGN := scutum_spgemm
+CORE_PERIOD ?= 652
+export CORE_PERIOD
+
+SIGNOFF_DIR := /opt/signoff
+
+include tools/tools.mk
+
+.PHONY: all synth eq kit FORCE
+all: synth
+
+# Content stamps
+# A stamp lists the sums of a stage's inputs and its settings, and is rewritten only when they
+# change, so stages are redone by content and never by file dates.
+define stamp
+@mkdir -p $(@D)
+@sha256sum $(1) > $@.new
+@echo '$(2)' >> $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Kit
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+KIT_LIB := $(PLATFORM)/lib/NLDM
+corner_libs = $(foreach vt,LVT RVT SLVT,$(addprefix $(KIT_LIB)/asap7sc7p5t_, \
+	SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	OA_$(vt)_$(1)_nldm_211120.lib.gz INVBUF_$(vt)_$(1)_nldm_220122.lib.gz SEQ_$(vt)_$(1)_nldm_220123.lib))
+SLOW_LIBS := $(call corner_libs,SS)
+FAST_LIBS := $(call corner_libs,FF)
+TYPICAL_LIBS := $(call corner_libs,TT)
+
+# Liberty copies of the memories without power tables; sign-off adds the specification's macro power
+MEMORIES := fakeram7_256x32 fakeram_256x64
+MACRO_LIBS := $(MEMORIES:%=build/kit/%.lib)
+
+kit: $(MACRO_LIBS)
+
+$(MACRO_LIBS:%=%.sha): build/kit/%.lib.sha: FORCE
+	$(call stamp,$(KIT_LIB)/$*.lib scripts/strip_liberty_power.py)
+
+$(MACRO_LIBS): build/kit/%.lib: build/kit/%.lib.sha
+	python3 scripts/strip_liberty_power.py $(KIT_LIB)/$*.lib $@
+
+# Sources
+RTL := $(sort $(wildcard rtl/*.sv))
+FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
+
+# Synthesis
+SYNTH_DIR := build/syn
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha: FORCE $(MACRO_LIBS)
+	$(call stamp,$(RTL) $(FUNC_SDC) $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_INPUTS),$(SYNTH_SETTINGS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
+	$(SYNTH_RUN)
+	python3 scripts/unit_cells.py $@ > $(SYNTH_DIR)/units.txt
+	cat $(SYNTH_DIR)/units.txt
+
+# Layout stages
+include flow/flow.mk
+
+# Equivalence of the last netlist with the RTL; flow/flow.mk points EQ_NETLIST at the latest
+# netlist of the layout and sets EQ_SCAN, as its scan chains are in
+EQ_DIR := build/eq
+EQ_NETLIST ?= $(SYNTH_NETLIST)
+EQ_SCAN ?= 0
+
+eq: $(EQ_DIR)/pass
+
+$(EQ_DIR)/inputs.sha: FORCE $(EQ_NETLIST)
+	$(call stamp,$(RTL) $(EQ_NETLIST) $(SLOW_LIBS) $(MACRO_LIBS) $(EQUIV_INPUTS) scripts/drop_output_ports.py,netlist=$(EQ_NETLIST) scan=$(EQ_SCAN))
+
+$(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
+	@rm -f $@
+	$(EQUIV_RUN)
+	cp $(EQ_DIR)/inputs.sha $@
+
+FORCE:
