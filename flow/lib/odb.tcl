@@ -1,0 +1,167 @@
+# Database queries shared by the stages
+
+proc plain_name {object} {
+  string map {\\ ""} [$object getName]
+}
+
+proc block_insts {master_pattern {name_pattern *}} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]] && [string match $name_pattern [plain_name $inst]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return $names
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc is_buffer_or_inverter {master} {
+  regexp {^(BUF|INV|HB)} [$master getName]
+}
+
+proc input_iterms {inst} {
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  return $inputs
+}
+
+proc um {dbu} {
+  expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+proc dbu {microns} {
+  expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+proc inst_center {inst} {
+  set box [$inst getBBox]
+  list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc inside {point box} {
+  lassign $point x y
+  lassign $box x0 y0 x1 y1
+  expr {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1}
+}
+
+proc macro_area {} {
+  set area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set master [$inst getMaster]
+      set area [expr {$area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+  }
+  return $area
+}
+
+# Position from the core's lower left corner, snapped to the sites and rows; upright macros only
+proc place_bank {inst x y orientation} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site [$row getSite]
+  set sx [um [$site getWidth]]
+  set sy [um [$site getHeight]]
+  set snapped_x [expr {[um [$core xMin]] + round($x / $sx) * $sx}]
+  set snapped_y [expr {[um [$core yMin]] + floor($y / $sy + 1e-6) * $sy}]
+  place_macro -macro_name [$inst getName] -location [list $snapped_x $snapped_y] -orientation $orientation -exact
+  $inst setPlacementStatus LOCKED
+}
+
+# Run banks by engine: region 0 banks (0, 1) on the west side of the channel, region 1 on the east
+proc engine_banks {} {
+  set sides {}
+  foreach inst [block_insts fakeram_256x64 g_engine*] {
+    regexp {g_engine\[(\d+)\]\.u_engine\.g_bank\[(\d+)\]} [plain_name $inst] -> engine bank
+    set box [$inst getBBox]
+    dict lappend sides "$engine [expr {$bank < 2 ? "west" : "east"}]" [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+  }
+  return $sides
+}
+
+# Channel and outline of each engine, {x0 y0 x1 y1} in um
+proc engine_boxes {} {
+  set sides [engine_banks]
+  set result {}
+  foreach engine [lsort -integer -unique [lmap key [dict keys $sides] {lindex $key 0}]] {
+    set west [dict get $sides "$engine west"]
+    set east [dict get $sides "$engine east"]
+    set all [concat $west $east]
+    set y0 [tcl::mathfunc::min {*}[lmap box $all {lindex $box 1}]]
+    set y1 [tcl::mathfunc::max {*}[lmap box $all {lindex $box 3}]]
+    set channel [list [tcl::mathfunc::max {*}[lmap box $west {lindex $box 2}]] $y0 \
+      [tcl::mathfunc::min {*}[lmap box $east {lindex $box 0}]] $y1]
+    set outline [list [tcl::mathfunc::min {*}[lmap box $all {lindex $box 0}]] $y0 \
+      [tcl::mathfunc::max {*}[lmap box $all {lindex $box 2}]] $y1]
+    dict set result $engine [list $channel $outline]
+  }
+  return $result
+}
+
+proc engine_channels {} {
+  dict map {engine boxes} [engine_boxes] {lindex $boxes 0}
+}
+
+# Cells added by repair or the clock tree join the guide that they stand in, so that legalisation keeps
+# them there
+proc join_guides {} {
+  set block [ord::get_db_block]
+  set guides {}
+  foreach region [$block getRegions] {
+    set groups [$region getGroups]
+    if {[llength $groups] == 0} {
+      continue
+    }
+    foreach box [$region getBoundaries] {
+      lappend guides [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] [lindex $groups 0]
+    }
+  }
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
+      continue
+    }
+    set center [inst_center $inst]
+    foreach {box group} $guides {
+      if {[inside $center $box]} {
+        $group addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}

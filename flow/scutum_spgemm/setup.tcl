@@ -1,0 +1,40 @@
+# Design settings and kit views, read by every stage
+
+set design scutum_spgemm
+set build_dir [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
+set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/syn/$design.v"}]
+set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/func.sdc"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set flow_dir [file dirname [file dirname [file normalize [info script]]]]
+
+foreach lib [glob $flow_dir/lib/*.tcl] {
+  source $lib
+}
+
+# Kit views
+set vts {L R SL}
+set macro_masters {fakeram7_256x32 fakeram_256x64}
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $vts {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro $macro_masters {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Slow corner only until the clock tree; the SDC and sign-off are in ps and fF
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
+  }
+  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+# Memories from the build's copies without power tables, whose timing is the kit's
+foreach macro $macro_masters {
+  read_liberty [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]/$macro.lib
+}
+source $platform/liberty_suppressions.tcl
+
+# The weak xp and x1p cells stay out, as in synthesis
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
