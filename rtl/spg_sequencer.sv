@@ -127,7 +127,7 @@ module spg_sequencer #(
   logic   accept;
   logic   error_in;
   logic   running;
-  logic   pass_first;
+  logic [1:0] pass_wait;
   logic   second_pass;
   logic   any_busy;
   logic   error_seen;
@@ -136,7 +136,14 @@ module spg_sequencer #(
   assign accept = (state == IDLE) & start_seen & ~core_flag & ~start_ack;
   assign error_in = loader_error | gen_error;
   assign running = (state == RUN) | (state == DRAIN) | (state == PASS) | (state == CHUNK_END);
-  assign any_busy = |pass_busy;
+  // The engines lie across the die, so their busy flags are gathered into a register first
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      any_busy <= 1'b0;
+    end else begin
+      any_busy <= |pass_busy;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -151,7 +158,7 @@ module spg_sequencer #(
       pack_start <= 1'b0;
       pack_error_start <= 1'b0;
       done_req <= 1'b0;
-      pass_first <= 1'b0;
+      pass_wait <= 2'd0;
       second_pass <= 1'b0;
       error_seen <= 1'b0;
       wait_count <= 5'd0;
@@ -162,7 +169,9 @@ module spg_sequencer #(
       pass_start <= 1'b0;
       pack_start <= 1'b0;
       pack_error_start <= 1'b0;
-      pass_first <= 1'b0;
+      if (pass_wait != 2'd0) begin
+        pass_wait <= pass_wait - 2'd1;
+      end
 
       if (running & error_in) begin
         abort <= 1'b1;
@@ -196,19 +205,20 @@ module spg_sequencer #(
             if (wait_count == 5'(PRODUCT_DRAIN - 1)) begin
               pass_start <= 1'b1;
               pass_groups <= 3'(chunk_ksteps >> 2) + 3'd1;
-              pass_first <= 1'b1;
+              pass_wait <= 2'd2;
               second_pass <= chunk_ksteps >= 4'd4;
               state <= PASS;
             end
           end
 
-          // pass_busy rises the cycle after pass_start, so the first cycle is not looked at
+          // pass_busy rises the cycle after pass_start and reaches the register a cycle later, so the
+          // first two cycles are not looked at
           PASS: begin
-            if (!pass_first && !any_busy) begin
+            if ((pass_wait == 2'd0) && !any_busy) begin
               if (second_pass) begin
                 pass_start <= 1'b1;
                 pass_groups <= 3'd1;
-                pass_first <= 1'b1;
+                pass_wait <= 2'd2;
                 second_pass <= 1'b0;
               end else begin
                 chunk_done <= 1'b1;
