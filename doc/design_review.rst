@@ -20,7 +20,8 @@ from a later reading of the plan and the requirements.
        bands 0 and 2 put a k-step 3 product into run 4, which came out unsorted.
      - serious
      - Key {empty, band, k-step, column, row}.
-     - bench run test=review, case r1
+     - bench run test=review, case r1. The pair generator never puts two k-steps into one block, so the
+       case checks the result but cannot show the hazard itself.
    * - R2
      - One parity bit per run: k-steps 1 and 3 in band 1 with k-step 2 only in band 0 built one unsorted
        run with a repeated key.
@@ -60,26 +61,26 @@ from a later reading of the plan and the requirements.
      - serious
      - op_tready, res_tvalid and irq gated by the asynchronously asserted reset; AHB-Lite address phase
        captured without reset; ahb_hreadyout low until the synchronized reset releases.
-     - bench run test=resets
+     - bench runs test=core_reset and test=fabric_reset
    * - R9
      - A fabric reset just after a START tore the configuration crossing; a core reset during a START
        could run the job twice or not at all.
      - serious
      - Holding registers without reset; each side drops its request while the other is in reset and
        re-requests only after the acknowledge is seen low; abandoned jobs are reported.
-     - bench run test=resets
+     - bench runs test=start_reset, test=core_reset and test=fabric_reset
    * - R10
      - After an error the next job took the failed job's remaining beats; a core reset mid-tile left the
        writer's packet open.
      - serious
      - Discard to op_tlast after an error; errored tile closed with res_tlast and an error mark; source
        and writer share core_rst_n (integration notes).
-     - bench run test=errors (malformed stream then a good job); test=resets
+     - bench runs test=malformed (malformed stream then a good job) and test=core_reset
    * - R11
      - Repeated or descending indices built runs with repeats or out of order.
      - minor
      - The loader checks strict ascent and the header counts; op_tlast early or late is a format error.
-     - bench run test=errors, one case each
+     - bench run test=malformed, one case each
    * - R12
      - A 55 x 84 um engine tile left a 21.6 um channel at 83 to 95% after growth.
      - serious
@@ -136,17 +137,17 @@ from a later reading of the plan and the requirements.
      - serious
      - Each side's in-reset flag stays set until its synchronizer has shown the other's request low, and
        the core ignores requests while its flag is set.
-     - bench run test=resets (short core reset during START)
+     - bench run test=start_reset
    * - S3
      - An AHB-Lite write whose data phase was cut by fabric_rst_n was carried out after the reset with
        whatever data the master then drove.
      - serious
      - The captured transfer-valid flag is cleared directly by fabric_rst_n; address and control stay
        without reset.
-     - bench run test=resets (fabric reset in a write data phase)
+     - bench run test=fabric_reset
    * - S4
      - An error found after op_tlast was accepted made the loader discard the next job's stream.
      - serious
      - The loader records op_tlast and discards only when it has not been accepted; otherwise op_tready
        stays low until the next START.
-     - bench run test=errors (capacity error after op_tlast, then a good job)
+     - bench run test=error_after_tlast
