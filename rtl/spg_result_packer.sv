@@ -1,7 +1,10 @@
 // Result packer: drains the merge engines' final runs in band order and packs the triples densely
-// into 8-slot beats of the result stream. Engine words go straight into an 8-slot build buffer, and a
-// full buffer moves to the output beat only when a ninth triple arrives, so the tile's last beat is
-// known when it is loaded and carries res_tlast. An errored job sends one marked beat instead.
+// into 8-slot beats of the result stream. The selected engine's word is first captured in a two-word
+// queue with no packing logic in front of it, since the drain bus crosses the die; drain_ready is
+// raised only when the queue can take a word in flight and one more. From the queue head, words go
+// into an 8-slot build buffer, and a full buffer moves to the output beat only when a ninth triple
+// arrives, so the tile's last beat is known when it is loaded and carries res_tlast. An errored job
+// sends one marked beat instead.
 module spg_result_packer #(
   parameter int E = 6
 ) (
@@ -40,39 +43,102 @@ module spg_result_packer #(
   logic [3:0]   fill;
 
   // Engine word select
-  logic [E-1:0] present;
-  logic [1:0]   word_valid;
-  logic [55:0]  word_first;
-  logic [55:0]  word_second;
+  // drain_ready is one-hot within engine_select, so it both selects and qualifies the valid bits.
+  logic [1:0]  arrive_valid;
+  logic        arrive_last;
+  logic [55:0] arrive_first;
+  logic [55:0] arrive_second;
 
   always_comb begin
-    word_valid = '0;
-    word_first = '0;
-    word_second = '0;
+    arrive_valid = '0;
+    arrive_last = 1'b0;
+    arrive_first = '0;
+    arrive_second = '0;
     for (int engine = 0; engine < E; engine++) begin
-      present[engine] = (drain_valid[2*engine +: 2] != 2'b00) | drain_last[engine];
-      word_valid = word_valid | ({2{engine_select[engine]}} & drain_valid[2*engine +: 2]);
-      word_first = word_first | ({56{engine_select[engine]}} & drain_triple[112*engine +: 56]);
-      word_second = word_second | ({56{engine_select[engine]}} & drain_triple[112*engine + 56 +: 56]);
+      arrive_valid = arrive_valid | ({2{drain_ready[engine]}} & drain_valid[2*engine +: 2]);
+      arrive_last = arrive_last | (drain_ready[engine] & drain_last[engine]);
+      arrive_first = arrive_first | ({56{engine_select[engine]}} & drain_triple[112*engine +: 56]);
+      arrive_second = arrive_second | ({56{engine_select[engine]}} & drain_triple[112*engine + 56 +: 56]);
     end
   end
 
+  // Capture queue
+  // Two entries are written in turn and read in turn. A free entry takes the arriving word in
+  // every cycle, so its load enable is its own valid register, and only the entry under the write
+  // pointer becomes valid.
+  logic [1:0]  entry_valid [2];
+  logic [55:0] entry_first [2];
+  logic [55:0] entry_second [2];
+  logic        write_select;
+  logic        read_select;
+  logic        last_seen;
+  logic        pop;
+  logic [1:0]  head_valid;
+  logic [55:0] head_first;
+  logic [55:0] head_second;
+
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic load;
+
+    assign load = (write_select == 1'(entry)) & ~entry_valid[entry][0];
+
+    always_ff @(posedge clk) begin
+      if (~entry_valid[entry][0]) begin
+        entry_first[entry] <= arrive_first;
+        entry_second[entry] <= arrive_second;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst | pack_start | pack_error_start) begin
+        entry_valid[entry] <= 2'b00;
+      end else if (load) begin
+        entry_valid[entry] <= arrive_valid;
+      end else if (pop & (read_select == 1'(entry))) begin
+        entry_valid[entry] <= 2'b00;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | pack_start | pack_error_start) begin
+      write_select <= 1'b0;
+      read_select <= 1'b0;
+      last_seen <= 1'b0;
+    end else begin
+      write_select <= write_select ^ arrive_valid[0];
+      read_select <= read_select ^ pop;
+      last_seen <= arrive_last;
+    end
+  end
+
+  assign head_valid = entry_valid[read_select];
+  assign head_first = entry_first[read_select];
+  assign head_second = entry_second[read_select];
+
+  // drain_ready guards against the queue overflowing
+  assert property (@(posedge clk) disable iff (rst) ~(arrive_valid[0] & entry_valid[write_select][0]));
+
   // Word transfer
-  logic       push;
-  logic       last_taken;
   logic [1:0] word_count;
   logic [3:0] total;
   logic       move;
   logic       finish;
+  logic       queue_empty;
+  logic       queue_full;
 
-  assign push = (drain_ready & present) != '0;
-  assign last_taken = (drain_ready & drain_last) != '0;
-  assign word_count = ~push ? 2'd0 : word_valid[1] ? 2'd2 : {1'b0, word_valid[0]};
+  // A word that overflows the build buffer needs a free output beat for the move
+  assign pop = head_valid[0] & (~res_tvalid | (fill <= 4'd6) | ((fill == 4'd7) & ~head_valid[1]));
+  assign word_count = ~pop ? 2'd0 : head_valid[1] ? 2'd2 : 2'd1;
   assign total = fill + {2'd0, word_count};
-  assign move = push & (((fill == 4'd8) & word_valid[0]) | ((fill == 4'd7) & word_valid[1])) & ~pack_error_start;
-  assign finish = (state == STATE_DRAIN) & ~draining & ~res_tvalid;
+  assign move = pop & ((fill == 4'd8) | ((fill == 4'd7) & head_valid[1])) & ~pack_error_start;
+  assign queue_empty = ~entry_valid[0][0] & ~entry_valid[1][0];
+  assign queue_full = entry_valid[0][0] & entry_valid[1][0];
+  assign finish = (state == STATE_DRAIN) & ~draining & queue_empty & ~res_tvalid;
 
   // Engine sequence
+  // We advance on the registered last flag, so the next drain_start comes two cycles after the
+  // previous engine's last word.
   logic         draining_next;
   logic [E-1:0] engine_select_next;
   logic [E-1:0] drain_start_next;
@@ -89,7 +155,7 @@ module spg_result_packer #(
       draining_next = 1'b1;
       engine_select_next = E'(1);
       drain_start_next = E'(1);
-    end else if (last_taken) begin
+    end else if (last_seen) begin
       if (engine_select[E-1]) begin
         draining_next = 1'b0;
       end else begin
@@ -111,13 +177,14 @@ module spg_result_packer #(
     end
   end
 
-  // drain_ready only rises when a word of two fits in the build buffer or the output beat is free,
-  // so a move never waits. It stays low in the drain_start cycle, so an engine's word from before
-  // its start is never taken.
-  assign room_next = (fill_next <= 4'd6) | (~res_tvalid & ~move & ~finish);
+  // A word may still arrive in this cycle whenever drain_ready is high, so we count it as queued,
+  // which keeps the remote valid bits out of drain_ready. With at most one word queued after this
+  // cycle, the queue holds it and the next one even if the head stays. drain_ready stays low in
+  // the drain_start cycle, so an engine's word from before its start is never taken.
+  logic ready_any;
 
-  // A move finds the output beat free
-  assert property (@(posedge clk) disable iff (rst) ~(move & res_tvalid));
+  assign ready_any = (drain_ready != '0);
+  assign room_next = queue_empty | (queue_full ? (pop & ~ready_any) : (pop | ~ready_any));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -140,34 +207,34 @@ module spg_result_packer #(
   // Build buffer
   logic [55:0] build_slot [SLOTS];
 
-  // Slots at and above the fill level are free, so they take the word's triples every cycle and
-  // only a transfer raises the fill. Slots 0 and 1 also take the overflow of a move.
+  // Slots at and above the fill level are free, so they take the head's triples every cycle and
+  // only a pop raises the fill. Slots 0 and 1 also take the overflow of a move.
   always_ff @(posedge clk) begin
     if (pack_error_start) begin
       build_slot[0] <= {52'd0, pack_error_code};
     end else if (move) begin
-      build_slot[0] <= fill[3] ? word_first : word_second;
+      build_slot[0] <= fill[3] ? head_first : head_second;
     end else if (fill == 4'd0) begin
-      build_slot[0] <= word_first;
+      build_slot[0] <= head_first;
     end
   end
 
   always_ff @(posedge clk) begin
     if (move) begin
-      build_slot[1] <= word_second;
+      build_slot[1] <= head_second;
     end else if (fill == 4'd1) begin
-      build_slot[1] <= word_first;
+      build_slot[1] <= head_first;
     end else if (fill == 4'd0) begin
-      build_slot[1] <= word_second;
+      build_slot[1] <= head_second;
     end
   end
 
   for (genvar slot = 2; slot < SLOTS; slot++) begin : g_build
     always_ff @(posedge clk) begin
       if (fill == 4'(slot)) begin
-        build_slot[slot] <= word_first;
+        build_slot[slot] <= head_first;
       end else if (fill == 4'(slot - 1)) begin
-        build_slot[slot] <= word_second;
+        build_slot[slot] <= head_second;
       end
     end
   end
@@ -230,7 +297,7 @@ module spg_result_packer #(
     end
   end
 
-  // A free output beat follows the build buffer every cycle, with the word filling the slots above
+  // A free output beat follows the build buffer every cycle, with the head filling the slots above
   // the fill level, and res_tvalid decides which copy is sent.
   always_ff @(posedge clk) begin
     if (~res_tvalid) begin
@@ -239,9 +306,9 @@ module spg_result_packer #(
         if (4'(slot) < fill) begin
           beat_slot[slot] <= build_slot[slot];
         end else if (4'(slot) == fill) begin
-          beat_slot[slot] <= word_first;
+          beat_slot[slot] <= head_first;
         end else begin
-          beat_slot[slot] <= word_second;
+          beat_slot[slot] <= head_second;
         end
       end
     end
