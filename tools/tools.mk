@@ -4,6 +4,8 @@ SYNTH := gatesyn
 PNR_THREADS := 8
 PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
 SIM := poppy
+# Four-state simulation; the command takes the top, then files and plusargs
+SIM_FOUR_STATE := $(SIM) sim --timescale 1ns/1ps --top
 EQUIV := eqcheck
 
 # Synthesis
@@ -53,3 +55,9 @@ endef
 
 comma := ,
 space := $(subst ,, )
+
+# Every tool that the build names must be on PATH
+.PHONY: tool-check
+tool-check:
+	@for tool in $(SYNTH) $(firstword $(PNR)) $(SIM) $(EQUIV); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
