@@ -69,7 +69,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=random"
+      "+test=random +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=limits",
+      "+test=review",
+      "+test=malformed",
+      "+test=error_after_tlast",
+      "+test=registers",
+      "+test=core_reset",
+      "+test=start_reset",
+      "+test=fabric_reset",
+      "+test=workload"
     ]
   },
   "spec": "doc/spec.rst",
