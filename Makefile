@@ -62,14 +62,16 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 	python3 scripts/unit_cells.py $@ > $(SYNTH_DIR)/units.txt
 	cat $(SYNTH_DIR)/units.txt
 
+# Equivalence of the last netlist with the RTL. These are the defaults for synthesis alone;
+# flow/flow.mk, included below, points EQ_NETLIST at the latest netlist of the layout and sets
+# EQ_SCAN, as its scan chains are in. The eq rules come after the include, so that their
+# prerequisites expand with its values.
+EQ_DIR := build/eq
+EQ_NETLIST := $(SYNTH_NETLIST)
+EQ_SCAN := 0
+
 # Layout stages
 include flow/flow.mk
-
-# Equivalence of the last netlist with the RTL; flow/flow.mk points EQ_NETLIST at the latest
-# netlist of the layout and sets EQ_SCAN, as its scan chains are in
-EQ_DIR := build/eq
-EQ_NETLIST ?= $(SYNTH_NETLIST)
-EQ_SCAN ?= 0
 
 eq: $(EQ_DIR)/pass
 
@@ -82,3 +84,20 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 	cp $(EQ_DIR)/inputs.sha $@
 
 FORCE:
+
+# Testbench and four-state simulation
+include tb/tb.mk
+
+# Checks of every landing (the README's test command)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_JOBS ?= 8
+
+.PHONY: check check-model check-function
+check: check-model check-function xprop place check-floorplan check-floorplan-fails eq early
+
+check-model:
+	python3 -m pytest tests/model -q
+
+check-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+		--out build/signoff/function

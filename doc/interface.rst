@@ -336,6 +336,11 @@ Requests that meet
      - stored, used from the next START
    * - Completion and a fabric reset at the same time
      - the completion appears after the fabric reset
+   * - Fabric reset within about two fabric cycles after an OKAY START
+     - the job may or may not run; if it runs, it uses the band limits written before the START, and
+       its completion appears after the reset
+   * - Fabric reset while a completion is crossing to the fabric side
+     - the completion is shown after the reset; it may also have been shown before it
    * - Stream error and capacity error in one job
      - either code is reported
    * - Operand set and pair generator on one bank
