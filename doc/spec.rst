@@ -50,8 +50,9 @@ order, so the runs lie one after another.
 
 After the product phase the passes of the interface document (section Summation order) merge the runs.
 A pass reads one region through the four-way merge tree and writes the other. The tree has two leaf
-nodes and a root, each with a two-entry output buffer, so that a node's compare, select and pop stay in
-one cycle with registered handshakes. On equal keys the lower input goes first. Every triple carries its
+nodes with two-entry output buffers and a root with a one-entry buffer that refills in the cycle the
+fold unit takes its triple, so that a node's compare, select and pop stay in one cycle with registered
+handshakes. On equal keys the lower input goes first. Every triple carries its
 2-bit input number to the fold unit, and the root marks the end of each group of four runs, so the fold
 unit never sums across groups although the tree streams from one group into the next without draining.
 The fold unit sums up to four equal keys with one pipelined FP32 adder in the order
@@ -162,8 +163,9 @@ Memories
 
 Both are single-port with every pin on the left edge on M4, and each takes one access a cycle. An A
 entry with set index i lies in A bank i mod 4 at word i / 4, so the generator reads four consecutive A
-entries a cycle; B entry j lies in B bank j mod 2. Read data is registered right at the macro, because
-the access alone takes 218 ps of the cycle. Both macros have a typical view only, so timing carries a 10%
+entries a cycle; B entry j lies in B bank j mod 2. Read data goes straight into the first register behind the macro (the
+operand lane registers, or an engine's prefetch queue, through only the region and bank select),
+which lies within about 20 um of the pins, because the access alone takes 218 ps of the cycle. Both macros have a typical view only, so timing carries a 10%
 derate on them and every figure that rests on them is an estimate. The kit's Liberty gives both the same
 placeholder power, so the flow writes run-time copies without power tables, and sign-off adds the
 specification's 4 mW per 256x64 and 2 mW per 256x32: 24 x 4 + 12 x 2 = 120 mW of macros.

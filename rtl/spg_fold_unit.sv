@@ -115,15 +115,34 @@ module spg_fold_unit (
     endcase
   end
 
-  // Line
-  logic        line_valid [1:LINE];
-  logic        line_has_triple [1:LINE];
-  logic        line_group_end [1:LINE];
-  logic [1:0]  line_terms [1:LINE];
-  logic [23:0] line_key [1:LINE];
-  logic [31:0] line_data [1:LINE];
-  logic [31:0] line_extra;
-  logic [31:0] adder_sum;
+  // Line. Even stages hold their record and data inverted: our flops have only an inverted output, so
+  // a plain copy from stage to stage would need an inverter on every bit.
+  localparam int RECORD = 28;
+
+  logic              line_valid [1:LINE];
+  logic [RECORD-1:0] line_record [1:LINE];
+  logic [31:0]       line_data [1:LINE];
+  logic [RECORD-1:0] record_at [1:LINE];
+  logic [31:0]       data_at [1:LINE];
+  logic              has_triple_at [1:LINE];
+  logic              group_end_at [1:LINE];
+  logic [1:0]        terms_at [1:LINE];
+  logic [31:0]       line_extra;
+  logic [31:0]       adder_sum;
+
+  for (genvar k = 1; k <= LINE; k++) begin : g_stage
+    if (k % 2 == 0) begin : g_inverted
+      assign record_at[k] = ~line_record[k];
+      assign data_at[k] = ~line_data[k];
+    end else begin : g_plain
+      assign record_at[k] = line_record[k];
+      assign data_at[k] = line_data[k];
+    end
+
+    assign has_triple_at[k] = record_at[k][27];
+    assign group_end_at[k] = record_at[k][26];
+    assign terms_at[k] = record_at[k][25:24];
+  end
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
@@ -139,29 +158,17 @@ module spg_fold_unit (
   end
 
   // A record's data field carries its single term, then its first sum; line_extra holds v3 for the
-  // second pair add of a four-term record.
+  // second pair add of a four-term record. Sums join the line as they leave the adder.
   always_ff @(posedge clk) begin
-    line_has_triple[1] <= close;
-    line_group_end[1] <= in_end;
-    line_terms[1] <= terms;
-    line_key[1] <= collect_key;
+    line_record[1] <= {close, in_end, terms, collect_key};
     line_data[1] <= line_value;
     line_extra <= value[3];
     for (int k = 2; k <= LINE; k++) begin
-      line_has_triple[k] <= line_has_triple[k-1];
-      line_group_end[k] <= line_group_end[k-1];
-      line_terms[k] <= line_terms[k-1];
-      line_key[k] <= line_key[k-1];
-    end
-
-    // Sums join the line as they leave the adder
-    for (int k = 2; k <= LINE; k++) begin
-      if ((k == LATENCY + 1) && line_terms[k-1][0]) begin
-        line_data[k] <= adder_sum;
-      end else if ((k == LINE) && (line_terms[k-1] == 2'd2)) begin
-        line_data[k] <= adder_sum;
+      line_record[k] <= ~line_record[k-1];
+      if (((k == LATENCY + 1) && terms_at[k-1][0]) || ((k == LINE) && (terms_at[k-1] == 2'd2))) begin
+        line_data[k] <= (k % 2 == 0) ? ~adder_sum : adder_sum;
       end else begin
-        line_data[k] <= line_data[k-1];
+        line_data[k] <= ~line_data[k-1];
       end
     end
   end
@@ -180,8 +187,8 @@ module spg_fold_unit (
       four_level <= 1'b0;
     end else begin
       second_pair <= close & (terms == 2'd3);
-      three_level <= line_valid[LATENCY-1] & line_has_triple[LATENCY-1] & (line_terms[LATENCY-1] == 2'd2);
-      four_level <= line_valid[LATENCY] & line_has_triple[LATENCY] & (line_terms[LATENCY] == 2'd3);
+      three_level <= line_valid[LATENCY-1] & has_triple_at[LATENCY-1] & (terms_at[LATENCY-1] == 2'd2);
+      four_level <= line_valid[LATENCY] & has_triple_at[LATENCY] & (terms_at[LATENCY] == 2'd3);
       for (int k = 0; k < LATENCY; k++) begin
         reserved[k] <= reserved[k+1];
       end
@@ -201,13 +208,13 @@ module spg_fold_unit (
 
   always_comb begin
     if (second_pair) begin
-      adder_a = line_data[1];
+      adder_a = data_at[1];
       adder_b = line_extra;
     end else if (three_level) begin
       adder_a = adder_sum;
-      adder_b = line_data[LATENCY];
+      adder_b = data_at[LATENCY];
     end else if (four_level) begin
-      adder_a = line_data[LATENCY+1];
+      adder_a = data_at[LATENCY+1];
       adder_b = adder_sum;
     end else begin
       adder_a = first_x;
@@ -224,8 +231,8 @@ module spg_fold_unit (
 
   // Output
   assign out_valid = line_valid[LINE];
-  assign out_has_triple = line_has_triple[LINE];
-  assign out_group_end = line_group_end[LINE];
-  assign out_triple = {line_key[LINE], (line_terms[LINE] == 2'd3) ? adder_sum : line_data[LINE]};
+  assign out_has_triple = has_triple_at[LINE];
+  assign out_group_end = group_end_at[LINE];
+  assign out_triple = {record_at[LINE][23:0], (terms_at[LINE] == 2'd3) ? adder_sum : data_at[LINE]};
 
 endmodule

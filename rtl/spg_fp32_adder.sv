@@ -73,29 +73,30 @@ module spg_fp32_adder (
   assign shifted = {s1_small, 3'b000, 27'd0} >> s1_shift;
   assign sticky = (shifted[26:0] != 27'd0);
 
-  // Stage 2 registers
-  logic        s2_sign;
-  logic [7:0]  s2_exponent;
-  logic [23:0] s2_big;
+  // Stage 2 registers. The fields that only pass through are held inverted: our flops have only an
+  // inverted output, so a plain copy would need an inverter on every bit.
+  logic        s2_sign_n;
+  logic [7:0]  s2_exponent_n;
+  logic [23:0] s2_big_n;
   logic [26:0] s2_small;
   logic        s2_subtract;
-  logic        s2_nan;
-  logic        s2_inf;
-  logic        s2_inf_sign;
-  logic        s2_both_zero;
-  logic        s2_zero_sign;
+  logic        s2_nan_n;
+  logic        s2_inf_n;
+  logic        s2_inf_sign_n;
+  logic        s2_both_zero_n;
+  logic        s2_zero_sign_n;
 
   always_ff @(posedge clk) begin
-    s2_sign <= s1_sign;
-    s2_exponent <= s1_exponent;
-    s2_big <= s1_big;
+    s2_sign_n <= ~s1_sign;
+    s2_exponent_n <= ~s1_exponent;
+    s2_big_n <= ~s1_big;
     s2_small <= {shifted[53:28], shifted[27] | sticky};
     s2_subtract <= s1_subtract;
-    s2_nan <= s1_nan;
-    s2_inf <= s1_inf;
-    s2_inf_sign <= s1_inf_sign;
-    s2_both_zero <= s1_both_zero;
-    s2_zero_sign <= s1_zero_sign;
+    s2_nan_n <= ~s1_nan;
+    s2_inf_n <= ~s1_inf;
+    s2_inf_sign_n <= ~s1_inf_sign;
+    s2_both_zero_n <= ~s1_both_zero;
+    s2_zero_sign_n <= ~s1_zero_sign;
   end
 
   // Addition
@@ -103,7 +104,7 @@ module spg_fp32_adder (
   logic [27:0] small_frame;
   logic [27:0] raw_sum;
 
-  assign big_frame = {1'b0, s2_big, 3'b000};
+  assign big_frame = {1'b0, ~s2_big_n, 3'b000};
   assign small_frame = {1'b0, s2_small};
   assign raw_sum = s2_subtract ? (big_frame - small_frame) : (big_frame + small_frame);
 
@@ -131,15 +132,15 @@ module spg_fp32_adder (
   logic        s3_zero_sign;
 
   always_ff @(posedge clk) begin
-    s3_sign <= s2_sign;
-    s3_exponent <= s2_exponent;
+    s3_sign <= ~s2_sign_n;
+    s3_exponent <= ~s2_exponent_n;
     s3_sum <= raw_sum;
     leading_zeros <= raw_zeros;
-    s3_nan <= s2_nan;
-    s3_inf <= s2_inf;
-    s3_inf_sign <= s2_inf_sign;
-    s3_both_zero <= s2_both_zero;
-    s3_zero_sign <= s2_zero_sign;
+    s3_nan <= ~s2_nan_n;
+    s3_inf <= ~s2_inf_n;
+    s3_inf_sign <= ~s2_inf_sign_n;
+    s3_both_zero <= ~s2_both_zero_n;
+    s3_zero_sign <= ~s2_zero_sign_n;
   end
 
   // Normalization

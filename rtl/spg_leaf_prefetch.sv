@@ -1,10 +1,11 @@
 // Leaf prefetch: reads the current region's runs into one queue per merge-tree input. In a pass input i
 // walks entry 4g+i of each group g and closes each run with an end mark; in a drain inputs 0 and 1 read
 // the even and odd addresses of entry 0. Each bank's read slot goes to an input whose next address lies
-// in that bank and whose queue has a credit left, counting reads in flight, hungry inputs first. Read
-// data arrives three cycles after the grant, and end marks travel on the same delay behind the reads.
+// in that bank and whose queue has room, counting reads in flight and a pop in the same cycle, hungry
+// inputs first. Read data reaches the queue two cycles after the grant, so three entries keep an input
+// streaming, and end marks travel on the same delay.
 module spg_leaf_prefetch #(
-  parameter int DEPTH = 5
+  parameter int DEPTH = 3
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -65,38 +66,52 @@ module spg_leaf_prefetch #(
   logic [CREDIT_BITS-1:0] used [4];
   logic [1:0]             stage1 [4];
   logic [1:0]             stage2 [4];
-  logic [1:0]             stage3 [4];
 
-  // Requests
-  logic [3:0] want_read;
+  // Requests. An input with a full queue may still read in the cycle its head is popped. Such late
+  // requests come last in the bank arbitration, so the pop from the tree reaches only the final select.
+  logic [3:0] early_read;
+  logic [3:0] late_read;
   logic [3:0] want_mark;
   logic [3:0] finished;
   logic [3:0] hungry;
-  logic [3:0] candidate [2];
+  logic [3:0] early_candidate [2];
+  logic [3:0] late_candidate [2];
   logic [3:0] grant [2];
   logic [3:0] grant_read;
 
   for (genvar i = 0; i < 4; i++) begin : g_request
     logic room;
+    logic full;
 
     assign room = (used[i] < CREDIT_BITS'(DEPTH));
-    assign want_read[i] = active[i] & room & more[i];
+    assign full = (used[i] == CREDIT_BITS'(DEPTH));
+    assign early_read[i] = active[i] & room & more[i];
+    assign late_read[i] = active[i] & full & more[i] & pop[i];
     assign want_mark[i] = active[i] & room & ~more[i] & ~stride_two;
     assign finished[i] = active[i] & ~more[i] & stride_two;
     assign hungry[i] = (used[i] < CREDIT_BITS'(2));
-    assign candidate[0][i] = want_read[i] & ~pointer[i][0];
-    assign candidate[1][i] = want_read[i] & pointer[i][0];
+    assign early_candidate[0][i] = early_read[i] & ~pointer[i][0];
+    assign early_candidate[1][i] = early_read[i] & pointer[i][0];
+    assign late_candidate[0][i] = late_read[i] & ~pointer[i][0];
+    assign late_candidate[1][i] = late_read[i] & pointer[i][0];
   end
 
-  // Bank arbitration
+  // Bank arbitration: hungry inputs, then the others, then late requests, each by input number
   for (genvar b = 0; b < 2; b++) begin : g_bank
-    logic [3:0] urgent;
-    logic [3:0] chosen;
+    logic [11:0] order;
+    logic [11:0] seen;
+    logic [11:0] first;
 
-    assign urgent = candidate[b] & hungry;
-    assign chosen = (urgent != 4'd0) ? urgent : candidate[b];
-    assign grant[b] = chosen & ~(chosen - 4'd1);
-    assign read_enable[b] = (grant[b] != 4'd0);
+    assign order = {late_candidate[b], early_candidate[b] & ~hungry, early_candidate[b] & hungry};
+    assign seen[0] = 1'b0;
+
+    for (genvar n = 1; n < 12; n++) begin : g_seen
+      assign seen[n] = seen[n-1] | order[n-1];
+    end
+
+    assign first = order & ~seen;
+    assign grant[b] = first[3:0] | first[7:4] | first[11:8];
+    assign read_enable[b] = (order != 12'd0);
 
     always_comb begin
       read_address[8*b +: 8] = 8'd0;
@@ -217,25 +232,27 @@ module spg_leaf_prefetch #(
       if (rst | clear) begin
         stage1[i] <= NONE;
         stage2[i] <= NONE;
-        stage3[i] <= NONE;
         used[i] <= '0;
       end else begin
         stage1[i] <= kind;
         stage2[i] <= stage1[i];
-        stage3[i] <= stage2[i];
-        used[i] <= used[i] + CREDIT_BITS'(kind != NONE) - CREDIT_BITS'(pop[i]);
+        case ({kind != NONE, pop[i]})
+          2'b10: used[i] <= used[i] + CREDIT_BITS'(1);
+          2'b01: used[i] <= used[i] - CREDIT_BITS'(1);
+          default: used[i] <= used[i];
+        endcase
       end
     end
 
-    assign push = (stage3[i] != NONE);
-    assign push_triple = (stage3[i] == READ_ODD) ? read_data[111:56] : read_data[55:0];
+    assign push = (stage2[i] != NONE);
+    assign push_triple = (stage2[i] == READ_ODD) ? read_data[111:56] : read_data[55:0];
 
     spg_prefetch_queue #(.DEPTH(DEPTH)) u_queue (
       .clk         (clk),
       .rst         (rst),
       .clear       (clear),
       .push        (push),
-      .push_end    (stage3[i] == MARK),
+      .push_end    (stage2[i] == MARK),
       .push_triple (push_triple),
       .pop         (pop[i]),
       .head_valid  (head_valid[i]),

@@ -23,8 +23,8 @@ module spg_merge_engine (
 );
 
   // Commands are registered here because they fan out to most of the engine; pass_busy and
-  // pass_in_count still answer pass_start in the next cycle. The run writer takes job_start as it
-  // comes, so that products may follow it at once.
+  // pass_in_count still answer pass_start in the next cycle. The region, the bank requests and the run
+  // writer take job_start as it comes, so that products may follow it at once.
   logic       job_begin;
   logic       pass_begin;
   logic [2:0] pass_size;
@@ -54,7 +54,7 @@ module spg_merge_engine (
   logic drain_done;
 
   always_ff @(posedge clk) begin
-    if (rst | job_begin) begin
+    if (rst | job_start) begin
       region <= 1'b0;
     end else if (pass_done) begin
       region <= ~region;
@@ -86,7 +86,7 @@ module spg_merge_engine (
     .pass_done      (pass_done),
     .append_valid   (append_valid),
     .append_entry   (append_entry),
-    .append_pointer (write_pointer),
+    .write_pointer  (write_pointer),
     .entry_end      (entry_end)
   );
 
@@ -132,10 +132,11 @@ module spg_merge_engine (
     .head_triple  (head_triple)
   );
 
-  // Merge tree
+  // Merge tree. A leaf tags each triple with its own input (0 or 1) and the root puts the leaf number
+  // in front, so the fold unit sees input numbers 0..3.
   logic [1:0]   leaf_valid;
   logic [1:0]   leaf_end;
-  logic [115:0] leaf_data;
+  logic [113:0] leaf_data;
   logic [1:0]   leaf_pop;
   logic [3:0]   tree_pop;
   logic         root_valid;
@@ -144,36 +145,36 @@ module spg_merge_engine (
   logic         root_pop;
 
   for (genvar l = 0; l < 2; l++) begin : g_leaf
-    spg_merge_node u_node (
+    spg_merge_node #(.WIDTH(57), .SLOTS(2)) u_node (
       .clk       (clk),
       .rst       (rst),
       .clear     (job_begin),
       .a_valid   (head_valid[2*l] & pass_busy),
       .a_end     (head_end[2*l]),
-      .a_data    ({2'(2*l), head_triple[56*(2*l) +: 56]}),
+      .a_data    ({1'b0, head_triple[56*(2*l) +: 56]}),
       .a_pop     (tree_pop[2*l]),
       .b_valid   (head_valid[2*l+1] & pass_busy),
       .b_end     (head_end[2*l+1]),
-      .b_data    ({2'(2*l+1), head_triple[56*(2*l+1) +: 56]}),
+      .b_data    ({1'b1, head_triple[56*(2*l+1) +: 56]}),
       .b_pop     (tree_pop[2*l+1]),
       .out_valid (leaf_valid[l]),
       .out_end   (leaf_end[l]),
-      .out_data  (leaf_data[58*l +: 58]),
+      .out_data  (leaf_data[57*l +: 57]),
       .out_pop   (leaf_pop[l])
     );
   end
 
-  spg_merge_node u_root (
+  spg_merge_node #(.WIDTH(58), .SLOTS(1)) u_root (
     .clk       (clk),
     .rst       (rst),
     .clear     (job_begin),
     .a_valid   (leaf_valid[0]),
     .a_end     (leaf_end[0]),
-    .a_data    (leaf_data[57:0]),
+    .a_data    ({1'b0, leaf_data[56:0]}),
     .a_pop     (leaf_pop[0]),
     .b_valid   (leaf_valid[1]),
     .b_end     (leaf_end[1]),
-    .b_data    (leaf_data[115:58]),
+    .b_data    ({1'b1, leaf_data[113:57]}),
     .b_pop     (leaf_pop[1]),
     .out_valid (root_valid),
     .out_end   (root_end),
@@ -215,6 +216,7 @@ module spg_merge_engine (
     .job_start       (job_start),
     .pass_start      (pass_begin),
     .pass_groups     (pass_size),
+    .pass_busy       (pass_busy),
     .in_valid        (in_valid),
     .in_kstep        (in_kstep),
     .in_triple       (in_triple),
@@ -231,8 +233,9 @@ module spg_merge_engine (
     .pass_done       (pass_done)
   );
 
-  // Bank requests, registered at the macro inputs. Writes go to the other region during a pass and to
-  // the current region otherwise; reads always come from the current region.
+  // Bank requests, registered at the macro inputs, which makes them the products' transport register.
+  // Writes go to the other region during a pass and to the current region otherwise, and reads always
+  // come from the current region.
   logic         write_region;
   logic [3:0]   bank_enable;
   logic [3:0]   bank_write;
@@ -246,11 +249,11 @@ module spg_merge_engine (
     logic read_here;
     logic write_here;
 
-    assign read_here = (region == 1'(k >> 1)) & read_enable[k & 1];
+    assign read_here = (region == 1'(k >> 1)) & read_enable[k & 1] & ~job_begin;
     assign write_here = (write_region == 1'(k >> 1)) & write_enable[k & 1];
 
     always_ff @(posedge clk) begin
-      if (rst | job_begin) begin
+      if (rst | job_start) begin
         bank_enable[k] <= 1'b0;
         bank_write[k] <= 1'b0;
       end else begin
@@ -337,5 +340,8 @@ module spg_merge_engine (
 
   assign drain_pop = {2'b00, drain_transfer & drain_valid[1], drain_transfer & drain_valid[0]};
   assign pop = pass_busy ? tree_pop : drain_pop;
+
+  // The sequencer starts a pass only after the products have landed
+  assert property (@(posedge clk) disable iff (rst) ~(pass_busy & (in_valid != 2'b00)));
 
 endmodule

@@ -2,7 +2,7 @@
 // small circular body. Entries are triples or end-of-run marks. The prefetch pushes only with a credit,
 // so the queue never overflows.
 module spg_prefetch_queue #(
-  parameter int DEPTH = 5
+  parameter int DEPTH = 3
 ) (
   input  logic        clk,
   input  logic        rst,
@@ -64,5 +64,7 @@ module spg_prefetch_queue #(
   end
 
   assign head_valid = (count != '0);
+
+  assert property (@(posedge clk) disable iff (rst) ~(push & (count == COUNT_BITS'(DEPTH))));
 
 endmodule

@@ -1,4 +1,4 @@
-// Run bank: one fakeram_256x64 with its read data registered beside the pins.
+// Run bank: one fakeram_256x64; its read data goes straight to the prefetch queue registers.
 module spg_run_bank (
   input  logic        clk,
   input  logic        enable,
@@ -8,21 +8,15 @@ module spg_run_bank (
   output logic [55:0] read_data
 );
 
-  logic [55:0] ram_read;
-  logic [7:0]  unused_read;
+  logic [7:0] unused_read;
 
   fakeram_256x64 u_ram (
-    .rd_out  ({unused_read, ram_read}),
+    .rd_out  ({unused_read, read_data}),
     .addr_in (address),
     .we_in   (write),
     .wd_in   ({8'h00, write_data}),
     .clk     (clk),
     .ce_in   (enable)
   );
-
-  // Capture stage, kept free of logic so it can sit at the macro
-  always_ff @(posedge clk) begin
-    read_data <= ram_read;
-  end
 
 endmodule

@@ -1,7 +1,7 @@
 // Run directory of the current region. Runs are appended in entry order and lie back to back from
-// address 0, so each of the sixteen entries keeps only the address just past its run: entry n starts
-// where entry n-1 ends, and an append to entry k moves the end of every entry from k up. During a pass
-// the output runs take entries 0..3 while entries 4..15 keep the input layout, and empty at its end.
+// address 0, so each entry keeps only the address just past its run, and an append to entry k moves the
+// end of every entry from k up to the write pointer, which already counts the append. During a pass the
+// output runs take entries 0..3 while entries 4..15 keep the input layout, and empty at its end.
 module spg_run_directory (
   input  logic         clk,
   input  logic         rst,
@@ -11,15 +11,14 @@ module spg_run_directory (
   input  logic         pass_done,
   input  logic [1:0]   append_valid,
   input  logic [7:0]   append_entry,
-  input  logic [9:0]   append_pointer,
+  input  logic [9:0]   write_pointer,
   output logic [159:0] entry_end
 );
 
-  logic [9:0] pointer_one;
-  logic [9:0] pointer_two;
+  // A first write into an earlier entry than the second one ends one address before the pointer
+  logic [9:0] pointer_less_one;
 
-  assign pointer_one = append_pointer + 10'd1;
-  assign pointer_two = append_pointer + 10'd2;
+  assign pointer_less_one = write_pointer - 10'd1;
 
   for (genvar j = 0; j < 16; j++) begin : g_entry
     logic       first_covers;
@@ -34,10 +33,10 @@ module spg_run_directory (
     always_ff @(posedge clk) begin
       if (rst | job_start | (pass_start & (j < 4))) begin
         run_end <= 10'd0;
-      end else if (pass_done & (j >= 4)) begin
-        run_end <= first_covers ? pointer_one : append_pointer;
+      end else if ((pass_done & (j >= 4)) | (first_covers & ~held & (second_covers | ~append_valid[1]))) begin
+        run_end <= write_pointer;
       end else if (first_covers & ~held) begin
-        run_end <= second_covers ? pointer_two : pointer_one;
+        run_end <= pointer_less_one;
       end
     end
 
