@@ -79,13 +79,19 @@ set_output_delay {*}$fabric_outside -min 0 [get_ports {scan_out[15]}]
 
 # Resets
 # core_rst_n asserts at any time and is released through its synchronizer, so it has no clock.
-# We bound its paths to one core period instead.
-set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# Its assertion reaches the synchronous resets through the synchronizer's asynchronous clear, and
+# a reset lasts at least two cycles, so those paths are bounded by two core periods.
+set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports core_rst_n]
+# op_tready and res_tvalid must fall within the cycle in which core_rst_n falls, ahead of the
+# port budget, so that no transfer completes on the edge at which the reset arrives.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {op_tready res_tvalid}]
 # core_rst_n has no clock, so it has no hold or removal requirement.
 set_false_path -hold -from [get_ports core_rst_n]
 # fabric_rst_n asserts at any time and is released through its synchronizer, so it has no clock.
-# We bound its paths to one fabric period instead.
-set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n]
+# As for core_rst_n, the synchronous resets get two fabric periods.
+set_max_delay [expr {2 * $fabric_period}] -ignore_clock_latency -from [get_ports fabric_rst_n]
+# irq must fall within the cycle in which fabric_rst_n falls.
+set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports irq]
 # fabric_rst_n has no clock, so it has no hold or removal requirement.
 set_false_path -hold -from [get_ports fabric_rst_n]
 
