@@ -2,16 +2,16 @@
 // product count (A entries in the band times the B count) with a radix-4 multiplier per band, one B
 // count digit a cycle from the top, saturating at 1023 since only counts up to 512 matter. The test
 // compares that count with the room left in each band's region, 512 less the accumulated run and the
-// products already in the chunk.
+// products already in the chunk. Records are taken in k-step order, so a one-hot pointer selects them.
 module spg_chunk_check #(
   parameter int E = 6
 ) (
   input  logic                  clk,
   input  logic                  rst,
   input  logic                  clear,
+  input  logic                  rewind,
+  input  logic                  rewind_set,
   input  logic                  prepare,
-  input  logic                  prepare_set,
-  input  logic [3:0]            prepare_kstep,
   input  logic [2*15*11-1:0]    rec_a_count,
   input  logic [2*15*10-1:0]    rec_b_count,
   input  logic [2*15*E*11-1:0]  rec_band_count,
@@ -53,21 +53,45 @@ module spg_chunk_check #(
     end
   end
 
+  // Record pointer: the next record to take, moved to k-step 0 of a set when the set is entered
+  logic [29:0] pointer;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      pointer <= 30'd1;
+    end else if (rewind) begin
+      pointer <= rewind_set ? 30'd1 << 15 : 30'd1;
+    end else if (prepare) begin
+      pointer <= pointer << 1;
+    end
+  end
+
   // Record select
-  logic [4:0]          record;
+  logic [10:0]         record_a;
+  logic [9:0]          record_b;
+  logic [E-1:0][10:0]  record_band;
   logic [10:0]         select_a;
   logic [9:0]          select_b;
   logic [E-1:0][10:0]  select_band;
 
-  assign record = prepare_set ? 5'(15) + {1'b0, prepare_kstep} : {1'b0, prepare_kstep};
+  always_comb begin
+    record_a = '0;
+    record_b = '0;
+    record_band = '0;
+    for (int r = 0; r < 30; r++) begin
+      record_a = record_a | (rec_a_count[11*r +: 11] & {11{pointer[r]}});
+      record_b = record_b | (rec_b_count[10*r +: 10] & {10{pointer[r]}});
+      for (int b = 0; b < E; b++) begin
+        record_band[b] = record_band[b] | (rec_band_count[11*(E*r+b) +: 11] & {11{pointer[r]}});
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (prepare) begin
-      select_a <= rec_a_count[11*record +: 11];
-      select_b <= rec_b_count[10*record +: 10];
-      for (int b = 0; b < E; b++) begin
-        select_band[b] <= rec_band_count[11*(E*record+b) +: 11];
-      end
+      select_a <= record_a;
+      select_b <= record_b;
+      select_band <= record_band;
     end
   end
 
@@ -169,8 +193,26 @@ module spg_chunk_check #(
     end
   end
 
-  // A chunk never reaches 15 k-steps before a test: it lies in one set, which holds at most 15
-  assign ready = product_valid;
-  assign fail = |over;
+  // Test result, registered: it is ready a cycle after the products are complete or the room changes.
+  // A chunk never reaches 15 k-steps before a test: it lies in one set, which holds at most 15.
+  logic result_valid;
+  logic result_fail;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      result_valid <= 1'b0;
+    end else if (prepare | reload | join_chunk) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= product_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    result_fail <= |over;
+  end
+
+  assign ready = result_valid;
+  assign fail = result_fail;
 
 endmodule

@@ -1,7 +1,8 @@
 // BF16 x BF16 multiplier lane giving the exact FP32 product as a keyed triple.
-// Stage one classifies the operands and forms the 8 x 8 significand product, stage two normalizes
-// it and checks the exponent range, and stage three packs the FP32 word. Subnormal inputs count as
-// zero, results below the normal range flush to zero and results past it become infinity.
+// Stage one only registers the operands, since the lane registers of the pair generator reach all eight
+// lanes across the floorplan. Stage two classifies the operands and reduces the significand product to
+// a sum and a carry row, and stage three adds them, normalizes and packs the FP32 word. Subnormal inputs
+// count as zero, results below the normal range flush to zero and results past it become infinity.
 module spg_mult_lane (
   input  logic        clk,
   input  logic        rst,
@@ -25,44 +26,10 @@ module spg_mult_lane (
     KIND_NAN    = 2'd3
   } kind_t;
 
-  // Operand classes
-  logic a_exponent_zero;
-  logic b_exponent_zero;
-  logic a_exponent_max;
-  logic b_exponent_max;
-  logic a_nan;
-  logic b_nan;
-  logic a_inf;
-  logic b_inf;
-  kind_t input_kind;
-
-  assign a_exponent_zero = (in_a[14:7] == 8'h00);
-  assign b_exponent_zero = (in_b[14:7] == 8'h00);
-  assign a_exponent_max = (in_a[14:7] == 8'hFF);
-  assign b_exponent_max = (in_b[14:7] == 8'hFF);
-  assign a_nan = a_exponent_max & (in_a[6:0] != 7'd0);
-  assign b_nan = b_exponent_max & (in_b[6:0] != 7'd0);
-  assign a_inf = a_exponent_max & (in_a[6:0] == 7'd0);
-  assign b_inf = b_exponent_max & (in_b[6:0] == 7'd0);
-
-  always_comb begin
-    if (a_nan | b_nan | (a_inf & b_exponent_zero) | (b_inf & a_exponent_zero)) begin
-      input_kind = KIND_NAN;
-    end else if (a_inf | b_inf) begin
-      input_kind = KIND_INF;
-    end else if (a_exponent_zero | b_exponent_zero) begin
-      input_kind = KIND_ZERO;
-    end else begin
-      input_kind = KIND_NORMAL;
-    end
-  end
-
-  // Stage 1: classify and multiply
+  // Stage 1: operands
   logic        first_valid;
-  kind_t       first_kind;
-  logic        first_sign;
-  logic [8:0]  first_exponent_sum;
-  logic [15:0] first_product;
+  logic [15:0] first_a;
+  logic [15:0] first_b;
   logic [11:0] first_row;
   logic [11:0] first_col;
   logic [2:0]  first_band;
@@ -77,48 +44,91 @@ module spg_mult_lane (
   end
 
   always_ff @(posedge clk) begin
-    first_kind <= input_kind;
-    first_sign <= in_a[15] ^ in_b[15];
-    first_exponent_sum <= {1'b0, in_a[14:7]} + {1'b0, in_b[14:7]};
-    first_product <= {8'd0, 1'b1, in_a[6:0]} * {8'd0, 1'b1, in_b[6:0]};
+    first_a <= in_a;
+    first_b <= in_b;
     first_row <= in_row;
     first_col <= in_col;
     first_band <= in_band;
     first_kstep <= in_kstep;
   end
 
-  // Normalize and range check
-  logic       product_high;
-  logic [9:0] biased_sum;
-  logic       underflow;
-  logic       overflow;
-  kind_t      range_kind;
-  logic [14:0] fraction;
+  // Operand classes
+  logic  a_exponent_zero;
+  logic  b_exponent_zero;
+  logic  a_exponent_max;
+  logic  b_exponent_max;
+  logic  a_nan;
+  logic  b_nan;
+  logic  a_inf;
+  logic  b_inf;
+  kind_t input_kind;
 
-  // The FP32 exponent field is biased_sum - 127, so the product is normal only for 128 <= biased_sum <= 381
-  assign product_high = first_product[15];
-  assign biased_sum = {1'b0, first_exponent_sum} + {9'd0, product_high};
-  assign underflow = (biased_sum <= 10'd127);
-  assign overflow = (biased_sum >= 10'd382);
-  assign fraction = product_high ? first_product[14:0] : {first_product[13:0], 1'b0};
+  assign a_exponent_zero = (first_a[14:7] == 8'h00);
+  assign b_exponent_zero = (first_b[14:7] == 8'h00);
+  assign a_exponent_max = (first_a[14:7] == 8'hFF);
+  assign b_exponent_max = (first_b[14:7] == 8'hFF);
+  assign a_nan = a_exponent_max & (first_a[6:0] != 7'd0);
+  assign b_nan = b_exponent_max & (first_b[6:0] != 7'd0);
+  assign a_inf = a_exponent_max & (first_a[6:0] == 7'd0);
+  assign b_inf = b_exponent_max & (first_b[6:0] == 7'd0);
 
   always_comb begin
-    range_kind = first_kind;
-    if (first_kind == KIND_NORMAL) begin
-      if (underflow) begin
-        range_kind = KIND_ZERO;
-      end else if (overflow) begin
-        range_kind = KIND_INF;
-      end
+    if (a_nan | b_nan | (a_inf & b_exponent_zero) | (b_inf & a_exponent_zero)) begin
+      input_kind = KIND_NAN;
+    end else if (a_inf | b_inf) begin
+      input_kind = KIND_INF;
+    end else if (a_exponent_zero | b_exponent_zero) begin
+      input_kind = KIND_ZERO;
+    end else begin
+      input_kind = KIND_NORMAL;
     end
   end
 
-  // Stage 2: exponent and fraction
+  // Significand product in carry-save form: eight rows of a times one bit of b, reduced by four levels
+  // of full adders to a sum row and a carry row. We write the adders out because a multiply operator
+  // cannot stop before its carry-propagate add, which here waits for stage three.
+  function automatic logic [31:0] compress(input logic [15:0] x, input logic [15:0] y, input logic [15:0] z);
+    logic [15:0] sum;
+    logic [15:0] carry;
+    sum = x ^ y ^ z;
+    carry = ((x & y) | (x & z) | (y & z)) << 1;
+    return {carry, sum};
+  endfunction
+
+  logic [7:0]       significand_a;
+  logic [7:0]       significand_b;
+  logic [7:0][15:0] row;
+  logic [1:0][31:0] level1;
+  logic [1:0][31:0] level2;
+  logic [31:0]      level3;
+  // The product stays below 2^16 and the low five carry bits are always zero, so we register the rest
+  // verilator lint_off UNUSEDSIGNAL
+  logic [31:0]      level4;
+  // verilator lint_on UNUSEDSIGNAL
+
+  assign significand_a = {1'b1, first_a[6:0]};
+  assign significand_b = {1'b1, first_b[6:0]};
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      row[j] = {8'd0, significand_a & {8{significand_b[j]}}} << j;
+    end
+  end
+
+  assign level1[0] = compress(row[0], row[1], row[2]);
+  assign level1[1] = compress(row[3], row[4], row[5]);
+  assign level2[0] = compress(level1[0][15:0], level1[0][31:16], level1[1][15:0]);
+  assign level2[1] = compress(level1[1][31:16], row[6], row[7]);
+  assign level3 = compress(level2[0][15:0], level2[0][31:16], level2[1][15:0]);
+  assign level4 = compress(level3[15:0], level3[31:16], level2[1][31:16]);
+
+  // Stage 2: class, exponent sum and carry-save product
   logic        second_valid;
   kind_t       second_kind;
   logic        second_sign;
-  logic [7:0]  second_exponent;
-  logic [14:0] second_fraction;
+  logic [8:0]  second_exponent_sum;
+  logic [14:0] second_product_sum;
+  logic [15:5] second_product_carry;
   logic [11:0] second_row;
   logic [11:0] second_col;
   logic [2:0]  second_band;
@@ -133,15 +143,48 @@ module spg_mult_lane (
   end
 
   always_ff @(posedge clk) begin
-    second_kind <= range_kind;
-    second_sign <= first_sign;
-    second_exponent <= biased_sum[7:0] - 8'd127;
-    second_fraction <= fraction;
+    second_kind <= input_kind;
+    second_sign <= first_a[15] ^ first_b[15];
+    second_exponent_sum <= {1'b0, first_a[14:7]} + {1'b0, first_b[14:7]};
+    second_product_sum <= level4[14:0];
+    second_product_carry <= level4[31:21];
     second_row <= first_row;
     second_col <= first_col;
     second_band <= first_band;
     second_kstep <= first_kstep;
   end
+
+  // Significand product
+  logic [15:0] product;
+  logic        product_high;
+  logic [14:0] fraction;
+
+  assign product = {1'b0, second_product_sum} + {second_product_carry, 5'd0};
+  assign product_high = product[15];
+  assign fraction = product_high ? product[14:0] : {product[13:0], 1'b0};
+
+  // Exponent and range for both product ranges, chosen by the product's top bit. The FP32 exponent
+  // field is sum - 127 (sum - 126 for a product of 2 or more), so the product is normal only for
+  // 128 <= sum <= 381 (127 <= sum <= 380).
+  logic [7:0] exponent_low;
+  logic [7:0] exponent_high;
+  logic       underflow_low;
+  logic       underflow_high;
+  logic       overflow_low;
+  logic       overflow_high;
+  logic [7:0] exponent;
+  logic       underflow;
+  logic       overflow;
+
+  assign exponent_low = second_exponent_sum[7:0] - 8'd127;
+  assign exponent_high = second_exponent_sum[7:0] - 8'd126;
+  assign underflow_low = second_exponent_sum <= 9'd127;
+  assign underflow_high = second_exponent_sum <= 9'd126;
+  assign overflow_low = second_exponent_sum >= 9'd382;
+  assign overflow_high = second_exponent_sum >= 9'd381;
+  assign exponent = product_high ? exponent_high : exponent_low;
+  assign underflow = product_high ? underflow_high : underflow_low;
+  assign overflow = product_high ? overflow_high : overflow_low;
 
   // Pack the FP32 word
   logic [23:0] packed_value;
@@ -151,7 +194,15 @@ module spg_mult_lane (
       KIND_NAN: packed_value = 24'h7FC000;
       KIND_INF: packed_value = {second_sign, 8'hFF, 15'd0};
       KIND_ZERO: packed_value = {second_sign, 23'd0};
-      default: packed_value = {second_sign, second_exponent, second_fraction};
+      default: begin
+        if (underflow) begin
+          packed_value = {second_sign, 23'd0};
+        end else if (overflow) begin
+          packed_value = {second_sign, 8'hFF, 15'd0};
+        end else begin
+          packed_value = {second_sign, exponent, fraction};
+        end
+      end
     endcase
   end
 

@@ -1,8 +1,9 @@
-// Operand loader. A beat is taken into a one-beat buffer and unpacked at up to two elements a cycle.
-// The pick stage selects the elements, looks up each row's band and decides whether a k-step header
-// moves to the other operand set; the check stage runs the stream checks, writes the entries into the
-// banks and keeps each k-step's record. A set goes to the pair generator when it holds 15 k-steps, when
-// the next header does not fit, or at the end of the job, and comes back when the generator releases it.
+// Operand loader. A beat is taken into a one-beat buffer and unpacked at up to two elements a cycle;
+// the buffer shifts down as elements are taken, so the next two always sit in its first two slots. The
+// pick stage looks up each row's band and decides whether a k-step header moves to the other operand
+// set; the check stage runs the stream checks, writes the entries into the banks and keeps each k-step's
+// record. A set goes to the pair generator when it holds 15 k-steps, when the next header does not fit,
+// or at the end of the job, and comes back when the generator releases it.
 module spg_operand_loader #(
   parameter int E = 6
 ) (
@@ -48,41 +49,36 @@ module spg_operand_loader #(
   logic job_active;
   logic stop;
   logic ready;
+  logic error_found;
   logic error_now;
   logic [3:0] error_code_now;
 
-  // Beat buffer, reserved bits dropped
+  // Beat buffer, reserved bits dropped; slot 0 holds the next element
   logic [7:0][29:0] beat_data;
-  logic [31:0]  beat_keep;
-  logic         beat_last;
-  logic         beat_valid;
-  logic [3:0]   beat_pos;
+  logic [7:0]       beat_header;
+  logic [7:0]       beat_present;
+  logic [7:0]       beat_full;
+  logic [7:0]       beat_empty;
+  logic             beat_keep_ok;
+  logic             beat_last;
+  logic             beat_valid;
 
-  // Beat decode
-  logic [3:0]        beat_count;
-  logic              beat_keep_ok;
-  logic [9:0][29:0]  beat_element;
-  logic [11:0]       header_mask;
-
-  always_comb begin
-    beat_count = 4'd0;
-    beat_keep_ok = 1'b0;
-    for (int n = 0; n <= 8; n++) begin
-      if (beat_keep == 32'((64'd1 << (4 * n)) - 64'd1)) begin
-        beat_count = 4'(n);
-        beat_keep_ok = 1'b1;
-      end
-    end
-  end
+  // Beat decode: one gate on the way in, per element of the beat
+  logic [7:0] input_full;
+  logic [7:0] input_empty;
+  logic [7:0] input_header;
 
   always_comb begin
     for (int w = 0; w < 8; w++) begin
-      beat_element[w] = beat_data[w];
-      header_mask[w] = beat_data[w][29:28] == KIND_HEADER;
+      input_full[w] = &op_tkeep[4*w +: 4];
+      input_empty[w] = ~|op_tkeep[4*w +: 4];
+      input_header[w] = op_tdata[32*w+30 +: 2] == KIND_HEADER;
     end
-    beat_element[9:8] = '0;
-    header_mask[11:8] = 4'b0000;
   end
+
+  // A good op_tkeep has whole elements, contiguous from element 0. beat_present marks the elements not
+  // yet taken, from slot 0 up, and shifts with the data.
+  assign beat_keep_ok = (&(beat_full | beat_empty)) & (&(beat_full[6:0] | ~beat_full[7:1]));
 
   // Pick stage: set bookkeeping for header placement
   logic        pick_set;
@@ -90,6 +86,17 @@ module spg_operand_loader #(
   logic [10:0] pick_free_a;
   logic [9:0]  pick_free_b;
   logic [1:0]  set_free;
+
+  // Pick stage: header fit, kept in a register. We compare the element that will stand in slot 0 in
+  // the next cycle with the room left now; that room changes only when a header is taken, so a header
+  // that directly follows another one waits a cycle for its compare, as does a header in element 0 of
+  // a new beat.
+  logic fits_known;
+  logic header_fits;
+
+  function automatic logic fits(input logic [27:0] element, input logic [10:0] free_a, input logic [9:0] free_b);
+    return ({1'b0, element[27:16]} <= {2'b00, free_a}) & (element[15:0] <= {6'd0, free_b});
+  endfunction
 
   // Pick stage: element selection
   logic [29:0] pick_element0;
@@ -102,10 +109,11 @@ module spg_operand_loader #(
   logic        end_token_wanted;
   logic        element_live;
   logic        first_is_header;
+  logic        pair_possible;
   logic [11:0] header_a;
   logic [15:0] header_b;
   logic        header_over_limit;
-  logic        header_fits;
+  logic        header_wait;
   logic        switch_needed;
   logic        pick_stall;
   logic        take0;
@@ -113,15 +121,10 @@ module spg_operand_loader #(
   logic        end_token;
   logic        end0;
   logic        end1;
-  logic [3:0]  pos_next;
   logic        beat_done;
-  logic [3:0]  pos_plus1;
-  logic [3:0]  pos_plus2;
 
-  assign pos_plus1 = beat_pos + 4'd1;
-  assign pos_plus2 = beat_pos + 4'd2;
-  assign pick_element0 = beat_element[beat_pos];
-  assign pick_element1 = beat_element[pos_plus1];
+  assign pick_element0 = beat_data[0];
+  assign pick_element1 = beat_data[1];
 
   spg_band_lookup #(.E(E)) u_band0 (
     .band_limit (band_limit),
@@ -137,28 +140,28 @@ module spg_operand_loader #(
 
   assign pick_live = beat_valid & ~stop & ~abort;
   assign keep_error = pick_live & ~beat_keep_ok;
-  assign empty_beat = pick_live & beat_keep_ok & (beat_count == 4'd0);
+  assign empty_beat = pick_live & beat_keep_ok & ~beat_present[0];
   assign end_token_wanted = empty_beat & beat_last;
-  assign element_live = pick_live & beat_keep_ok & (beat_count != 4'd0);
-  assign first_is_header = pick_element0[29:28] == KIND_HEADER;
+  assign element_live = pick_live & beat_keep_ok & beat_present[0];
+  assign first_is_header = beat_header[0];
+  assign pair_possible = beat_present[1] & ~beat_header[1];
 
   assign header_a = pick_element0[27:16];
   assign header_b = pick_element0[15:0];
   assign header_over_limit = (header_a > 12'd1024) | (header_b > 16'd512);
-  assign header_fits = ({1'b0, header_a} <= {2'b00, pick_free_a}) & (header_b <= {6'd0, pick_free_b});
+  assign header_wait = element_live & first_is_header & ~fits_known;
 
   // A header that breaks a limit is left in place: the check stage stops the job on it
   assign switch_needed = (pick_ksteps == 4'd15) | (~end_token_wanted & ~header_over_limit & ~header_fits);
-  assign pick_stall = ((element_live & first_is_header) | end_token_wanted) & switch_needed & ~set_free[~pick_set];
+  assign pick_stall = (((element_live & first_is_header) | end_token_wanted) & switch_needed & ~set_free[~pick_set]) | header_wait;
 
   assign take0 = element_live & ~pick_stall;
-  assign take1 = take0 & (pos_plus1 < beat_count) & ~header_mask[pos_plus1];
+  assign take1 = take0 & pair_possible;
   assign end_token = end_token_wanted & ~pick_stall;
-  assign end0 = beat_last & (pos_plus1 == beat_count);
-  assign end1 = beat_last & (pos_plus2 == beat_count);
+  assign end0 = beat_last & beat_present[0] & ~beat_present[1];
+  assign end1 = beat_last & beat_present[1] & ~beat_present[2];
 
-  assign pos_next = beat_pos + {3'd0, take0} + {3'd0, take1};
-  assign beat_done = keep_error | (empty_beat & ~pick_stall) | (element_live & (pos_next == beat_count));
+  assign beat_done = keep_error | (empty_beat & ~pick_stall) | (take0 & ~(pair_possible ? beat_present[2] : beat_present[1]));
 
   // Pick stage: whether the beat left after this cycle is sure to finish in the next one
   logic [2:0] finishing;
@@ -166,19 +169,17 @@ module spg_operand_loader #(
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      logic [3:0] position;
-      position = beat_pos + 4'(t);
-      finishing[t] = beat_count - position <= 4'd2;
-      if ((position < beat_count) & header_mask[position]) begin
+      finishing[t] = ~beat_present[t + 2];
+      if (beat_present[t] & beat_header[t]) begin
         finishing[t] = 1'b0;
       end
-      if ((position + 4'd1 < beat_count) & header_mask[position + 4'd1]) begin
+      if (beat_present[t + 1] & beat_header[t + 1]) begin
         finishing[t] = 1'b0;
       end
     end
   end
 
-  assign finishing_next = finishing[{1'b0, take0} + {1'b0, take1}];
+  assign finishing_next = take1 ? finishing[2] : (take0 ? finishing[1] : finishing[0]);
 
   // Pick stage: state
   logic [3:0] ksteps_after;
@@ -220,8 +221,11 @@ module spg_operand_loader #(
     end
   end
 
-  // Pick to check registers
+  // Pick to check registers, with the element kinds decoded
   logic [1:0]  slot_valid;
+  logic        slot_header0;
+  logic [1:0]  slot_a_entry;
+  logic [1:0]  slot_b_entry;
   logic [29:0] slot_element0;
   logic [29:0] slot_element1;
   logic [2:0]  slot_band0;
@@ -235,10 +239,16 @@ module spg_operand_loader #(
   always_ff @(posedge clk) begin
     if (rst | job_start) begin
       slot_valid <= 2'b00;
+      slot_header0 <= 1'b0;
+      slot_a_entry <= 2'b00;
+      slot_b_entry <= 2'b00;
       slot_end_token <= 1'b0;
       slot_keep_error <= 1'b0;
     end else begin
       slot_valid <= {take1, take0};
+      slot_header0 <= take0 & first_is_header;
+      slot_a_entry <= {take1 & (pick_element1[29:28] == KIND_A), take0 & (pick_element0[29:28] == KIND_A)};
+      slot_b_entry <= {take1 & (pick_element1[29:28] == KIND_B), take0 & (pick_element0[29:28] == KIND_B)};
       slot_end_token <= end_token;
       slot_keep_error <= keep_error;
     end
@@ -292,19 +302,20 @@ module spg_operand_loader #(
   logic        ending;
   logic        end_error;
 
+  // The decode runs on the slot valid bits alone; stop and abort gate the results that are kept
   assign live = ~stop & ~abort;
-  assign valid0 = slot_valid[0] & live;
-  assign valid1 = slot_valid[1] & live;
+  assign valid0 = slot_valid[0];
+  assign valid1 = slot_valid[1];
   assign kind0 = slot_element0[29:28];
   assign kind1 = slot_element1[29:28];
   assign index0 = slot_element0[27:16];
   assign index1 = slot_element1[27:16];
 
-  assign header0 = valid0 & (kind0 == KIND_HEADER);
-  assign a_entry0 = valid0 & (kind0 == KIND_A);
-  assign b_entry0 = valid0 & (kind0 == KIND_B);
-  assign a_entry1 = valid1 & (kind1 == KIND_A);
-  assign b_entry1 = valid1 & (kind1 == KIND_B);
+  assign header0 = slot_header0;
+  assign a_entry0 = slot_a_entry[0];
+  assign b_entry0 = slot_b_entry[0];
+  assign a_entry1 = slot_a_entry[1];
+  assign b_entry1 = slot_b_entry[1];
 
   // Check stage: counts left, with their small values decoded from the registers
   logic [10:0] header_count_a;
@@ -391,14 +402,14 @@ module spg_operand_loader #(
   // Check stage: k-step end and job end
   assign complete = end_a_zero & end_b_zero;
   assign kstep_done = valid0 & complete;
-  assign ending = (valid0 & slot_end0 & ~valid1) | (valid1 & slot_end1) | (slot_end_token & live);
+  assign ending = (valid0 & slot_end0 & ~valid1) | (valid1 & slot_end1) | slot_end_token;
   assign end_error = ending & ~complete;
 
   // Check stage: first error
   always_comb begin
-    error_now = 1'b1;
+    error_found = 1'b1;
     error_code_now = 4'd1;
-    if (slot_keep_error & live) begin
+    if (slot_keep_error) begin
       error_code_now = 4'd1;
     end else if (format0) begin
       error_code_now = 4'd1;
@@ -413,9 +424,11 @@ module spg_operand_loader #(
     end else if (end_error) begin
       error_code_now = 4'd1;
     end else begin
-      error_now = 1'b0;
+      error_found = 1'b0;
     end
   end
+
+  assign error_now = live & error_found;
 
   // Check stage: set switch and write positions
   logic        effective;
@@ -434,8 +447,8 @@ module spg_operand_loader #(
   logic [E-1:0][1:0]  band_increment;
   logic [E-1:0][10:0] band_count_next;
 
-  assign effective = live & ~error_now;
-  assign switch_now = slot_switch & (header0 | (slot_end_token & live));
+  assign effective = live & ~error_found;
+  assign switch_now = slot_switch & (header0 | slot_end_token);
   assign close_old = effective & switch_now & (check_ksteps != 4'd15);
   assign set_after = check_set ^ switch_now;
   assign ksteps_base = switch_now ? 4'd0 : check_ksteps;
@@ -502,7 +515,7 @@ module spg_operand_loader #(
       b_write <= 2'd0;
       write_set <= 1'b0;
     end else begin
-      write_set <= set_after;
+      write_set <= live ? set_after : check_set;
       for (int i = 0; i < 4; i++) begin
         a_write[i] <= effective & ((a_entry0 & (a_pointer0[1:0] == 2'(i))) | (a_entry1 & (a_pointer1[1:0] == 2'(i))));
       end
@@ -631,46 +644,91 @@ module spg_operand_loader #(
   assign stop_next = stop | error_now | abort;
   assign buffer_clear_next = ready | ~beat_valid | beat_done | finishing_next;
 
+  // ready_port is a copy of ready that drives only op_tready, which leaves the block after half a cycle
+  logic ready_next;
+  logic ready_port;
+
+  assign ready_next = job_active & ~tlast_next & (stop_next | (~accept & buffer_clear_next));
+
   always_ff @(posedge clk) begin
     if (rst) begin
       job_active <= 1'b0;
       stop <= 1'b0;
       tlast_q <= 1'b0;
       ready <= 1'b0;
+      ready_port <= 1'b0;
     end else if (job_start) begin
       job_active <= 1'b1;
       stop <= 1'b0;
       tlast_q <= 1'b0;
       ready <= 1'b1;
+      ready_port <= 1'b1;
     end else begin
       stop <= stop_next;
       tlast_q <= tlast_next;
-      ready <= job_active & ~tlast_next & (stop_next | (~accept & buffer_clear_next));
+      ready <= ready_next;
+      ready_port <= ready_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst | job_start) begin
       beat_valid <= 1'b0;
-      beat_pos <= 4'd0;
+      beat_present <= 8'd0;
     end else if (ready) begin
       beat_valid <= op_tvalid & ~stop;
-      beat_pos <= 4'd0;
+      beat_present <= input_full;
     end else begin
       beat_valid <= beat_valid & ~beat_done & ~stop;
-      beat_pos <= pos_next;
+      if (take0) begin
+        beat_present <= beat_present >> (pair_possible ? 2 : 1);
+      end
     end
   end
 
+  // The shift amount is known early; only the enable waits for the pick decision
   always_ff @(posedge clk) begin
     if (ready) begin
       for (int w = 0; w < 8; w++) begin
         beat_data[w] <= {op_tdata[32*w+30 +: 2], op_tdata[32*w +: 28]};
       end
-      beat_keep <= op_tkeep;
+      beat_header <= input_header;
+      beat_full <= input_full;
+      beat_empty <= input_empty;
       beat_last <= op_tlast;
+    end else if (take0) begin
+      if (pair_possible) begin
+        beat_data <= beat_data >> 60;
+        beat_header <= beat_header >> 2;
+      end else begin
+        beat_data <= beat_data >> 30;
+        beat_header <= beat_header >> 1;
+      end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst | job_start | ready) begin
+      fits_known <= 1'b0;
+    end else if (take0) begin
+      fits_known <= ~first_is_header;
+    end else begin
+      fits_known <= 1'b1;
+    end
+  end
+
+  // Each candidate for slot 0 has its own compare and register, so the late take decision only picks one
+  logic [2:0] fits_candidate;
+  logic [2:0] fits_pick;
+
+  always_ff @(posedge clk) begin
+    fits_candidate[0] <= fits(beat_data[0][27:0], pick_free_a, pick_free_b);
+    fits_candidate[1] <= fits(beat_data[1][27:0], pick_free_a, pick_free_b);
+    fits_candidate[2] <= fits(beat_data[2][27:0], pick_free_a, pick_free_b);
+    fits_pick <= {take1, take0 & ~take1, ~take0};
+  end
+
+  assign header_fits = |(fits_candidate & fits_pick);
 
   // Error report
   always_ff @(posedge clk) begin
@@ -685,7 +743,7 @@ module spg_operand_loader #(
     end
   end
 
-  assign op_tready = ready;
+  assign op_tready = ready_port;
   assign tlast_seen = tlast_q;
 
 endmodule

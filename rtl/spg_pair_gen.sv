@@ -65,7 +65,7 @@ module spg_pair_gen #(
 
   // Chunk test
   logic        prepare;
-  logic [3:0]  prepare_kstep;
+  logic        rewind;
   logic        join_chunk;
   logic        test_ready;
   logic [10:0] test_a_count;
@@ -81,9 +81,9 @@ module spg_pair_gen #(
     .clk            (clk),
     .rst            (rst),
     .clear          (job_start | abort),
+    .rewind         (rewind),
+    .rewind_set     (~current_set),
     .prepare        (prepare),
-    .prepare_set    (current_set),
-    .prepare_kstep  (prepare_kstep),
     .rec_a_count    (rec_a_count),
     .rec_b_count    (rec_b_count),
     .rec_band_count (rec_band_count),
@@ -103,17 +103,10 @@ module spg_pair_gen #(
   assign join_chunk = (state == STATE_TEST) & test_ready & ~test_fail & ~abort;
   assign walk_start = join_chunk & ~kstep_empty;
 
-  always_comb begin
-    prepare = 1'b0;
-    prepare_kstep = 4'd0;
-    if ((state == STATE_WAIT_SET) & set_full[current_set] & (set_ksteps[4*current_set +: 4] != 4'd0)) begin
-      prepare = 1'b1;
-    end
-    if (join_chunk & (kstep + 4'd1 < set_total)) begin
-      prepare = 1'b1;
-      prepare_kstep = kstep + 4'd1;
-    end
-  end
+  // The chunk test takes records in order: k-step 0 when a set arrives, the next one as a k-step joins
+  assign prepare = ((state == STATE_WAIT_SET) & set_full[current_set] & (set_ksteps[4*current_set +: 4] != 4'd0))
+                 | (join_chunk & (kstep + 4'd1 < set_total));
+  assign rewind = (state == STATE_RELEASE) & ~set_is_last;
 
   always_ff @(posedge clk) begin
     if (rst | abort) begin

@@ -288,6 +288,63 @@ module spg_pair_walk #(
     end
   end
 
+  // Copy of the head group's control fields, so that the issue decision starts from registers. Both
+  // candidates for the next head are formed early and the pop only chooses between them.
+  logic [1:0]      a_next_index;
+  logic [3:0][2:0] a_stay_band;
+  logic [2:0]      a_stay_count;
+  logic            a_stay_column_last;
+  logic            a_stay_walk_last;
+  logic [3:0][2:0] a_move_band;
+  logic [2:0]      a_move_count;
+  logic            a_move_column_last;
+  logic            a_move_walk_last;
+  logic [3:0][2:0] head_band;
+  logic [2:0]      head_count;
+  logic            head_column_last;
+  logic            head_walk_last;
+
+  assign a_next_index = a_read_index + 2'd1;
+
+  always_comb begin
+    if (a_push & (a_write_index == a_read_index)) begin
+      a_stay_band = push_band;
+      a_stay_count = a_tag2_count;
+      a_stay_column_last = a_tag2_column_last;
+      a_stay_walk_last = a_tag2_walk_last;
+    end else begin
+      a_stay_band = head_band;
+      a_stay_count = head_count;
+      a_stay_column_last = head_column_last;
+      a_stay_walk_last = head_walk_last;
+    end
+    if (a_push & (a_write_index == a_next_index)) begin
+      a_move_band = push_band;
+      a_move_count = a_tag2_count;
+      a_move_column_last = a_tag2_column_last;
+      a_move_walk_last = a_tag2_walk_last;
+    end else begin
+      a_move_band = a_queue_band[a_next_index];
+      a_move_count = a_queue_count[a_next_index];
+      a_move_column_last = a_queue_column_last[a_next_index];
+      a_move_walk_last = a_queue_walk_last[a_next_index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (a_pop) begin
+      head_band <= a_move_band;
+      head_count <= a_move_count;
+      head_column_last <= a_move_column_last;
+      head_walk_last <= a_move_walk_last;
+    end else begin
+      head_band <= a_stay_band;
+      head_count <= a_stay_count;
+      head_column_last <= a_stay_column_last;
+      head_walk_last <= a_stay_walk_last;
+    end
+  end
+
   // B queue, four pairs
   logic [3:0][1:0][27:0] b_queue_entry;
   logic [3:0]            b_queue_pair;
@@ -322,32 +379,45 @@ module spg_pair_walk #(
     end
   end
 
+  // Copy of the head pair's flags, kept like the A head
+  logic [1:0] b_next_index;
+  logic       b_stay_pair;
+  logic       b_stay_last;
+  logic       b_move_pair;
+  logic       b_move_last;
+  logic       b_pair;
+  logic       b_last;
+
+  assign b_next_index = b_read_index + 2'd1;
+  assign b_stay_pair = (b_push & (b_write_index == b_read_index)) ? b_tag2_pair : b_pair;
+  assign b_stay_last = (b_push & (b_write_index == b_read_index)) ? b_tag2_last : b_last;
+  assign b_move_pair = (b_push & (b_write_index == b_next_index)) ? b_tag2_pair : b_queue_pair[b_next_index];
+  assign b_move_last = (b_push & (b_write_index == b_next_index)) ? b_tag2_last : b_queue_last[b_next_index];
+
+  always_ff @(posedge clk) begin
+    if (b_pop) begin
+      b_pair <= b_move_pair;
+      b_last <= b_move_last;
+    end else begin
+      b_pair <= b_stay_pair;
+      b_last <= b_stay_last;
+    end
+  end
+
   // Issue: queue heads
   logic [3:0][27:0] head_entry;
-  logic [3:0][2:0]  head_band;
-  logic [2:0]       head_count;
-  logic             head_column_last;
-  logic             head_walk_last;
   logic [3:0][27:0] upper_entry;
   logic [3:0][2:0]  upper_band;
   logic [27:0]      b_first;
   logic [27:0]      b_second;
-  logic             b_pair;
-  logic             b_last;
   logic             b_offset;
   logic [27:0]      b_entry;
 
   assign head_entry = a_queue_entry[a_read_index];
-  assign head_band = a_queue_band[a_read_index];
-  assign head_count = a_queue_count[a_read_index];
-  assign head_column_last = a_queue_column_last[a_read_index];
-  assign head_walk_last = a_queue_walk_last[a_read_index];
   assign upper_entry = (walk_mode == MODE_PAIR) ? a_queue_entry[0] : a_queue_entry[1];
   assign upper_band = (walk_mode == MODE_PAIR) ? a_queue_band[0] : a_queue_band[1];
   assign b_first = b_queue_entry[b_read_index][0];
   assign b_second = b_queue_entry[b_read_index][1];
-  assign b_pair = b_queue_pair[b_read_index];
-  assign b_last = b_queue_last[b_read_index];
   assign b_entry = b_offset ? b_second : b_first;
 
   // Issue: streaming take, the longest run from the group offset with at most two of one band
