@@ -1,4 +1,4 @@
-# Layout stages: floorplan, placement, early sign-off and the floorplan check
+# Layout stages: floorplan, placement, clock tree, early sign-off and the floorplan check
 
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
@@ -6,13 +6,14 @@ FLOW_LIB := $(wildcard flow/lib/*.tcl)
 FLOW_DESIGN := flow/$(DESIGN)
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl place.tcl scan.tcl)
-PNR_ENV = PNR_BUILD=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FUNC=$(FUNC_SDC)
+CTS_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl cts.tcl)
+PNR_ENV = PNR_BUILD=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC)
 LAYOUT_VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-.PHONY: floorplan place picture early check-floorplan check-floorplan-fails
+.PHONY: floorplan place cts picture early check-floorplan check-floorplan-fails
 
 # The last netlist of the flow, with its scan chains, is the one proved equal to the RTL
-EQ_NETLIST := $(PNR_DIR)/3_place.v
+EQ_NETLIST := $(PNR_DIR)/4_cts.v
 EQ_SCAN := 1
 
 define pnr_stage
@@ -30,15 +31,25 @@ $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/floorplan.sha
 	$(call pnr_stage,$(FLOW_DESIGN)/floorplan.tcl,floorplan)
 	grep -E '^(Floorplan|Scan):' $(PNR_DIR)/floorplan.log
 
-# Placement
+# Placement, with timing repair in both modes and a report of the worst paths
 place: $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.png
 
 $(PNR_DIR)/place.sha: FORCE $(PNR_DIR)/2_floorplan.odb
-	$(call stamp,$(PNR_DIR)/floorplan.sha $(FLOW_LIB) $(PLACE_SCRIPTS),$(PNR))
+	$(call stamp,$(PNR_DIR)/floorplan.sha $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_LIB) $(PLACE_SCRIPTS),$(PNR))
 
-$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v &: $(PNR_DIR)/place.sha
+$(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.v $(PNR_DIR)/3_place.paths.txt &: $(PNR_DIR)/place.sha
 	$(call pnr_stage,$(FLOW_DESIGN)/place.tcl,place)
-	grep -E '^(Placement:|Scan chain|Engine guide)' $(PNR_DIR)/place.log
+	grep -E '^(Placement:|Scan chain|Engine guide|Reset synchronizer)' $(PNR_DIR)/place.log
+
+# Clock tree, with setup and hold repair at both corners
+cts: $(PNR_DIR)/4_cts.def
+
+$(PNR_DIR)/cts.sha: FORCE $(PNR_DIR)/3_place.def
+	$(call stamp,$(PNR_DIR)/place.sha $(FLOW_LIB) $(CTS_SCRIPTS) $(FAST_LIBS),$(PNR))
+
+$(PNR_DIR)/4_cts.def $(PNR_DIR)/4_cts.v $(PNR_DIR)/4_cts.paths.txt &: $(PNR_DIR)/cts.sha
+	$(call pnr_stage,$(FLOW_DESIGN)/cts.tcl,cts)
+	grep -E '^Clock tree:' $(PNR_DIR)/cts.log
 
 picture: $(PNR_DIR)/3_place.png
 

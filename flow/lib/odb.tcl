@@ -87,6 +87,34 @@ proc macro_area {} {
   return $area
 }
 
+# A synchronizer's cells by instance name, with the cells that read its raw input or its flops
+proc synchronizer_cells {prefix port} {
+  set cells [block_insts * $prefix.*]
+  set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  foreach net $nets {
+    foreach load [net_loads $net] {
+      lappend cells [$load getInst]
+    }
+  }
+  lsort -unique $cells
+}
+
+# Cells centred on one point, in um; legalisation spreads them into the rows around it
+proc move_cells {insts x y} {
+  foreach inst $insts {
+    set master [$inst getMaster]
+    $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
 # Position from the core's lower left corner, snapped to the sites and rows; upright macros only
 proc place_bank {inst x y orientation} {
   set block [ord::get_db_block]
@@ -135,9 +163,10 @@ proc engine_channels {} {
   dict map {engine boxes} [engine_boxes] {lindex $boxes 0}
 }
 
-# Cells added by repair or the clock tree join the guide that they stand in, so that legalisation keeps
-# them there
-proc join_guides {} {
+# After repair or the clock tree, each cell belongs to the guide that it stands in, or to none. Repair
+# adds cells and moves others off their guide; legalisation would pull them back across the core.
+# A cell left over a macro keeps its group, since legalisation moves it off the macro anyway.
+proc regroup_by_location {} {
   set block [ord::get_db_block]
   set guides {}
   foreach region [$block getRegions] {
@@ -149,19 +178,57 @@ proc join_guides {} {
       lappend guides [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]] [lindex $groups 0]
     }
   }
-  set joined 0
+  set macros {}
   foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend macros [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+    }
+  }
+  set joined 0
+  set left 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [$inst isFixed]} {
       continue
     }
     set center [inst_center $inst]
+    if {[lsearch -exact [lmap box $macros {inside $center $box}] 1] >= 0} {
+      continue
+    }
+    set home NULL
     foreach {box group} $guides {
       if {[inside $center $box]} {
-        $group addInst $inst
-        incr joined
+        set home $group
         break
       }
     }
+    set group [$inst getGroup]
+    if {$group eq "NULL" && $home eq "NULL"} {
+      continue
+    }
+    if {$group ne "NULL" && $home ne "NULL" && [$group getName] eq [$home getName]} {
+      continue
+    }
+    if {$group ne "NULL"} {
+      $group removeInst $inst
+      incr left
+    }
+    if {$home ne "NULL"} {
+      $home addInst $inst
+      incr joined
+    }
   }
-  return $joined
+  list $joined $left
+}
+
+# The engine guides serve global placement only: the cells of the clock tree and of later repairs
+# stand where they serve, in the channels too
+proc remove_guides {} {
+  set block [ord::get_db_block]
+  foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+  }
+  foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+  }
 }

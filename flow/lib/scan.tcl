@@ -189,13 +189,42 @@ proc scan_flops {masters} {
   block_insts $masters
 }
 
-# Up one half of the slice and down the other, so both ends lie at its south edge
+# Up the west half of the slice and down the east half, so that both ends lie at its south edge
 proc slice_order {flops} {
   set by_x [lsort -real -index 1 [lmap inst $flops {list $inst {*}[inst_center $inst]}]]
   set half [expr {[llength $by_x] / 2}]
-  set up [lsort -real -index 2 [lrange $by_x 0 [expr {$half - 1}]]]
-  set down [lsort -real -decreasing -index 2 [lrange $by_x $half end]]
+  set up [band_order [lrange $by_x 0 [expr {$half - 1}]] -increasing]
+  set down [lreverse [band_order [lrange $by_x $half end] -decreasing]]
   lmap item [concat $up $down] {lindex $item 0}
+}
+
+# Flops {inst x y} from south to north in bands that run east and west in turn, the top band in x
+# order top_order, so the halves meet at the top. A band sqrt(3a) high, with a the area per flop,
+# gives the shortest hops for a snake of this kind.
+proc band_order {items top_order} {
+  if {[llength $items] < 2} {
+    return $items
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set y0 [tcl::mathfunc::min {*}$ys]
+  set width [expr {max(1.0, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+  set height [expr {max(1.0, [tcl::mathfunc::max {*}$ys] - $y0)}]
+  set band [expr {sqrt(3.0 * $width * $height / [llength $items])}]
+  set bands {}
+  foreach item $items {
+    dict lappend bands [expr {int(([lindex $item 2] - $y0) / $band)}] $item
+  }
+  set top [tcl::mathfunc::max {*}[dict keys $bands]]
+  set order {}
+  foreach index [lsort -integer [dict keys $bands]] {
+    set band_items [lsort -real $top_order -index 1 [dict get $bands $index]]
+    if {($top - $index) % 2} {
+      set band_items [lreverse $band_items]
+    }
+    lappend order {*}$band_items
+  }
+  return $order
 }
 
 proc location_chains {flops count} {
@@ -251,6 +280,21 @@ proc drive_port {port net} {
       odb::dbInst_destroy [$driver getInst]
     }
     odb::dbNet_destroy $tie
+  }
+}
+
+# Scan ports on the south edge under the chain's first and last flops, which slice_order keeps at
+# the south end of the slice, and the output's buffer beside the last flop. Global placement left
+# that buffer by the port's floorplan position, across the core.
+proc place_scan_ports {flops scan_in scan_out layer} {
+  foreach port [list $scan_in $scan_out] inst [list [lindex $flops 0] [lindex $flops end]] {
+    lassign [inst_center $inst] x
+    place_pin -pin_name $port -layer $layer -location [list $x 0] -force_to_die_boundary
+  }
+  set driver [net_driver [[[ord::get_db_block] findBTerm $scan_out] getNet]]
+  if {$driver ne ""} {
+    set box [[lindex $flops end] getBBox]
+    [$driver getInst] setLocation [$box xMin] [$box yMin]
   }
 }
 

@@ -20,12 +20,15 @@ set_io_pin_constraint -pin_names [port_names op_*] -region left:$op_low-$op_high
 set_io_pin_constraint -pin_names [port_names res_*] -region right:*
 
 # Register port, its clock, reset, interrupt and the fabric chain under the operand region, where the
-# register file sits; the core clock and reset at the middle of the south edge
+# register file sits
 set south_west [expr {$core_x0 + $op_region_width}]
 set_io_pin_constraint -pin_names [concat [port_names ahb_*] irq fabric_clk fabric_rst_n scan_in\[15\] scan_out\[15\]] \
   -region bottom:$core_x0-$south_west
-set middle [expr {$core_x0 + $core_width / 2}]
-set_io_pin_constraint -pin_names {core_clk core_rst_n scan_en test_mode} \
-  -region bottom:[expr {$middle - 10}]-[expr {$middle + 10}]
+
+# The core clock, its reset and the scan controls at the foot of the spine between the operand banks
+# and the engines. Run banks and engine fences line the rest of the south edge, so the spine is the
+# one column where their buffers and the reset synchronizer can stand on the way to the middle.
+set spine_east [expr {$core_x0 + $engine_x0}]
+set_io_pin_constraint -pin_names {core_clk core_rst_n scan_en test_mode} -region bottom:$south_west-$spine_east
 
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -corner_avoidance 2.16

@@ -1,10 +1,10 @@
-# Placement: global placement, scan chains by location, repair and legalisation
+# Placement: global placement, scan chains by location, timing repair and legalisation
 
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] scan.tcl]
 
 read_db $build_dir/2_floorplan.odb
-read_sdc $sdc_func
+define_scenes $modes [list slow $slow_libs]
 source $platform/setRC.tcl
 
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -40,28 +40,53 @@ dict for {engine group} $groups {
 
 global_placement -timing_driven -density 0.6
 
-# Chains by location: each clock's flops in slices from the west, equal lengths within a clock
+# Chains by location: each clock's flops in slices from the west, equal lengths within a clock, and
+# the scan ports moved under each chain's ends
 foreach {clock chains} $scan_chains {
   set flops [lsearch -all -inline -exact -index 1 [lmap inst [scan_flops $scan_masters] {list $inst [flop_clock $inst]}] $clock]
   set flops [lmap item $flops {lindex $item 0}]
   foreach chain $chains order [location_chains $flops [llength $chains]] {
     stitch_chain $order "scan_in\[$chain\]" "scan_out\[$chain\]"
+    place_scan_ports $order "scan_in\[$chain\]" "scan_out\[$chain\]" M5
     puts "Scan chain $chain: $clock, [llength $order] flops"
   }
 }
 
-# Repair leaves the nets of constant ports alone, and the scan enable is constant in both modes: free it
-# for the repair, so that its load of every scan flop gets a buffer tree
+# Core reset synchronizer at the head of the spine between the operand banks and the engines: the
+# raw reset comes up the spine from its pin, and from there the synchronized reset has the shortest
+# way to both stream ports and to the middle strip, where its tree starts
+set operand_east [tcl::mathfunc::max {*}[lmap inst [block_insts fakeram7_256x32] {um [[$inst getBBox] xMax]}]]
+set engine_west [tcl::mathfunc::min {*}[lmap inst [block_insts fakeram_256x64] {um [[$inst getBBox] xMin]}]]
+set south_engine_top 0.0
+foreach inst [block_insts fakeram_256x64] {
+  if {[um [[$inst getBBox] yMin]] < $core_middle} {
+    set south_engine_top [expr {max($south_engine_top, [um [[$inst getBBox] yMax]])}]
+  }
+}
+set reset_sync [synchronizer_cells u_core_reset_sync core_rst_n]
+move_cells $reset_sync [expr {($operand_east + $engine_west) / 2}] [expr {$south_engine_top + 1.0}]
+puts "Reset synchronizer: [llength $reset_sync] cells at the head of the spine"
+
+# Global placement leaves some cells over the macros, which legalisation moves by up to 60 um. We
+# legalise before repair, so that repair times the cells where they will stay.
+regroup_by_location
+detailed_placement
+
+# Repair: limits first, then setup in both modes. The scan enable is constant in both modes, and
+# repair_design buffers it only when told to, so that its load of every scan flop gets a tree. The
+# setup margin leaves room for the clock tree's skew and for routed wires.
+set setup_margin 15
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-puts "Engine guides: [join_guides] new cells joined"
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+lassign [regroup_by_location] joined left
+puts "Engine guides: $joined cells joined, $left left"
 detailed_placement
 check_placement
 
 report_placement Placement
 report_design_area
+write_paths $build_dir/3_place.paths.txt max
 
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def

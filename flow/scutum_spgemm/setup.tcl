@@ -4,6 +4,7 @@ set design scutum_spgemm
 set build_dir [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
 set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/syn/$design.v"}]
 set sdc_func [expr {[info exists ::env(SDC_FUNC)] ? $::env(SDC_FUNC) : "constraints/func.sdc"}]
+set sdc_shift [expr {[info exists ::env(SDC_SHIFT)] ? $::env(SDC_SHIFT) : "constraints/shift.sdc"}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set flow_dir [file dirname [file dirname [file normalize [info script]]]]
 
@@ -23,18 +24,17 @@ foreach macro $macro_masters {
   read_lef $platform/lef/$macro.lef
 }
 
-# Slow corner only until the clock tree; the SDC and sign-off are in ps and fF
-foreach vt {LVT RVT SLVT} {
-  foreach group {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_2*.lib.gz] 0]
-  }
-  read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# Slow corner only until the clock tree; the SDC and sign-off are in ps and fF. The memories have one
+# view, from the build's copies without power tables, whose timing is the kit's.
+foreach file [kit_liberty SS] {
+  read_liberty $file
 }
-# Memories from the build's copies without power tables, whose timing is the kit's
 foreach macro $macro_masters {
   read_liberty [expr {[info exists ::env(KIT_DIR)] ? $::env(KIT_DIR) : "build/kit"}]/$macro.lib
 }
 source $platform/liberty_suppressions.tcl
+set slow_libs [lmap lib [get_libs *] {get_name $lib}]
+set modes [list func $sdc_func shift $sdc_shift]
 
 # The weak xp and x1p cells stay out, as in synthesis
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
