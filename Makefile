@@ -101,3 +101,7 @@ check-model:
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff/function
+
+# Small picture of the placed layout for the README
+runs/layout_placed.png: $(PNR_DIR)/3_place.png
+	convert $< -resize 640x -colors 64 $@

@@ -1,0 +1,55 @@
+Runs
+====
+
+One line per run that decided something; each has its record beside this file. Slack is the worst at
+SS in functional mode, in ps, from the flow's own timer; hold is the worst at FF. Area is standard
+cells plus macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS core_clk
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 01 first synthesis
+     - b1ac901
+     - synthesis
+     - -55 (estimate)
+     - not recorded
+     - not timed
+     -
+     -
+     - 38,990
+   * - 02 clock gating
+     - 273dc4e
+     - synthesis
+     - -30 (estimate)
+     - not recorded
+     - not timed
+     -
+     -
+     - 37,085
+   * - 03 first placement
+     - 00ede81
+     - placement, no repair
+     - -166.4
+     - not recorded
+     - not timed
+     - not routed
+     -
+     - about 40,900
+   * - 04 placement and clock tree
+     - 3956eb9
+     - clock tree
+     - +12.3
+     - 0
+     - +1.9
+     - not routed
+     -
+     - 40,804 placed
