@@ -33,6 +33,14 @@ within the chunk. Before each k-step the generator applies the chunk rule of the
 (section Job limits and chunking), using the per-band counts of the record and the engines' accumulated
 run lengths.
 
+The generator's issue rate is not a target, but the testbench holds it to these figures, with an
+allowance of 40 cycles a k-step and 100 a job for the chunk test and the pipelines. A column of up to
+four A entries with no two in one band meets two B entries a cycle, so it fills all eight lanes. A
+column of up to eight entries with at most two in any band meets one B entry a cycle. Any other
+column streams past each B entry four entries at a time, taking in each cycle the longest run with at
+most two entries of one band. The loader takes two elements a cycle and the packer sends two triples
+a cycle.
+
 Eight multiplier lanes form exact FP32 products of BF16 operands in three cycles. A BF16 significand has
 8 bits, so the 16-bit product always fits FP32's 24 bits and needs no rounding.
 

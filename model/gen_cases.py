@@ -485,6 +485,57 @@ def case_error_after_tlast():
     return jobs
 
 
+# Early headers, and stream errors during merges and products
+
+def case_stream_errors():
+    rng = random.Random(8)
+    jobs = []
+    good = kstep_elements(kstep([1, 700, 1500], [4, 9], bf16(1.5), bf16(-2.0)))
+
+    # A header while entries are still due, then a k-step that matches that header
+    early = [header_element(1, 1), a_element(3, ONE), b_element(8, ONE)]
+    description = "header where an A entry is due, then a complete k-step"
+    jobs.append(make_job(description, good[:2] + early, rng=rng, codes=(ERROR_FORMAT,)))
+    jobs.append(good_job(rng))
+    description = "header where a B entry is due, at the start of a beat, then a complete k-step"
+    jobs.append(make_job(description, good[:5] + early, counts=[5, 3], rng=rng, codes=(ERROR_FORMAT,)))
+    jobs.append(good_job(rng))
+
+    # Set 0 holds one short k-step and closes at the next header, so its chunk is merged while the
+    # loader fills set 1. The testbench holds the op_tlast beat back by a varying delay.
+    short = kstep_elements(kstep([5], range(100, 140), bf16(1.5), bf16(3.0)))
+    cut = [header_element(1, 512), a_element(9, ONE)] + [b_element(column, ONE) for column in range(6)]
+    description = "op_tlast inside set 1 while set 0 is merged (testbench delays the last beat)"
+    counts = [8] * 5 + [7, 3]
+    jobs.append(make_job(description, short + cut, counts=counts, rng=rng, codes=(ERROR_FORMAT,)))
+    jobs.append(good_job(rng))
+
+    # Set 0 issues 3,072 products over every band while op_tlast ends set 1 early
+    rows = [band_rows(band)[offset] for band in range(ENGINES) for offset in (100, 300)]
+    values = lambda index: random_value(rng)
+    big = kstep_elements(kstep(rows, range(0, 1024, 4), values, values))
+    cut = [header_element(1, 300), a_element(9, ONE)] + [b_element(column, ONE) for column in range(20)]
+    description = "op_tlast inside set 1 while set 0 issues in every band (testbench delays the last beat)"
+    jobs.append(make_job(description, big + cut, rng=rng, codes=(ERROR_FORMAT,)))
+    jobs.append(good_job(rng, "good job in several bands after an error cut the product phase"))
+    return jobs
+
+
+# Issue rate: long product phases beside loading and packing, the same keys in every k-step
+
+def case_issue_rate():
+    rng = random.Random(9)
+    values = lambda index: random_value(rng)
+    jobs = []
+    rows = [band_rows(band)[offset] for band in range(4) for offset in (10, 20)]
+    ksteps = [kstep(rows, range(0, 256, 4), values, values) for _ in range(16)]
+    jobs.append(ksteps_job("16 k-steps of 8 A entries, two in each of bands 0 to 3, x 64 B entries", ksteps, rng=rng))
+    rows = [band_rows(band)[10] for band in range(4)]
+    ksteps = [kstep(rows, range(0, 512, 4), values, values) for _ in range(16)]
+    jobs.append(ksteps_job("16 k-steps of 4 A entries, one in each of bands 0 to 3, x 128 B entries", ksteps, rng=rng))
+    return jobs
+
+
 # Sustained workload
 
 def workload_job(rng, description, kstep_count, rows_per_band, columns, row_pool_size, column_pool_size):
@@ -591,6 +642,8 @@ CASES = {
     "review": case_review,
     "malformed": case_malformed,
     "error_after_tlast": case_error_after_tlast,
+    "stream_errors": case_stream_errors,
+    "issue_rate": case_issue_rate,
     "workload": case_workload,
     "arithmetic": case_arithmetic,
 }
