@@ -18,18 +18,18 @@ sign-off run are the next work. Open items are listed below.
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS (placed, before the clock tree) | 652 ps, slack >= 0 at sign-off; placement within -33 ps | @PLACE_CORE@ | @PLACE_RUN@ |
-| fabric clock, setup at SS (placed) | 1.25 ns | @PLACE_FABRIC@ | @PLACE_RUN@ |
-| hold at SS and FF | slack >= 0 | not yet measured (no clock tree) | |
-| merge rate, sustained workload | >= 5.4 triples per pass cycle | @MERGE_RATE@ | @BENCH_RUN@ |
-| synthesized cells | about 80,000 planned, ceiling 160,000 | @CELLS@ | @SYNTH_RUN@ |
-| macros | 36 | 36 (12 x fakeram7_256x32, 24 x fakeram_256x64) | |
-| SLVT share | at most 35% (base aims at 25%) | @SLVT@ of synthesized cells | @SYNTH_RUN@ |
-| utilization | 58%, 4:3 outline | @UTIL@ | @PLACE_RUN@ |
-| static IR drop | 2.5% per rail | not yet measured | |
-| DRC, LVS, antennas | clean | not yet run | |
-| line and branch coverage | 90% | @COVERAGE@ | @BENCH_RUN@ |
-| mutants | 26 of 30, 14 of 20 in control | @MUTANTS@ | @BENCH_RUN@ |
+| core clock, setup at SS | 652 ps; placement within -33 ps | +15.7 ps placed, +12.3 ps after the clock tree (flow's timer, no sign-off run yet) | runs 04, 3956eb9 |
+| fabric clock, setup at SS | 1.25 ns | +232.6 ps placed, +227.0 ps after the clock tree | runs 04, 3956eb9 |
+| hold at SS and FF | slack >= 0 | +1.9 ps at FF after the clock tree (flow's timer) | runs 04, 3956eb9 |
+| merge rate, sustained workload | at least 5.4 triples per pass cycle | 5.54 | bench run test=workload, 812ba51 |
+| synthesized cells | about 80,000 planned, ceiling 160,000 | 85,950 (27,369 flip-flops) | runs 04, 3956eb9 |
+| macros | 36 | 36 (12 fakeram7_256x32, 24 fakeram_256x64) | |
+| SLVT share | at most 35%, base at or under about 25% | 8.1% of synthesized cells, 6.5% after the clock tree | runs 04, 3956eb9 |
+| utilization, outline | 58%, 4:3 | 59.0% placed in a 298.08 x 223.56 um die sized to 58% (outline not frozen yet) | runs 04, 3956eb9 |
+| static IR drop | 2.5% per rail | not measured yet (no routed layout) | |
+| DRC, LVS, antennas | clean | not run yet (no routed layout) | |
+| line and branch coverage | 90% | 99.8% of lines, 99.4% of branches | sign-off coverage check, 3956eb9 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | runs 05, 812ba51 |
 
 ## Building and checking
 
@@ -73,4 +73,17 @@ signoff/scutum_spgemm.toml` is a sign-off.
 
 ## Open items
 
-@OPEN@
+- Routing, GDS, the whole sign-off run (timing with extracted parasitics, power, IR drop, DRC, LVS,
+  crossings, structure, gate-level simulation) and the pending list that comes from it are the next
+  work. The slack figures above are from the flow's own timer with estimated parasitics.
+- The outline follows the netlist until RTL freeze; it is then fixed from the scan-inserted netlist.
+- The scan shift simulation through every chain is not written yet.
+- Hold at FF after the clock tree has only 1.9 ps of margin in the flow's timer.
+- The kit's FF RVT library of the simple cells is internally another release, whose XOR2 and XNOR2 arcs
+  do not match the SS cells, so the timer skips them at FF and hold through those cells is not timed
+  there (runs/04_placement_and_clock_tree.rst).
+- One mutant survives (the pair walk's b_credit reset value, which only slows issue), and four cannot
+  show at the outputs (runs/05_mutants.rst). The mutant check passes exactly at its bar.
+- The pair generator never puts two k-steps into one block, so the review case R1 checks the result
+  but cannot show the sorter hazard itself.
+- The ECO revision at 625 ps is not started.
