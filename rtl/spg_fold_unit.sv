@@ -54,19 +54,30 @@ module spg_fold_unit (
   assign close = accept & collect_valid & ~same_key;
   assign empty_end = accept & in_end & ~collect_valid;
 
+  // Collector state after this cycle
+  logic [3:0] present_next;
+
+  always_comb begin
+    present_next = present;
+    if (accept) begin
+      if (in_end) begin
+        present_next = 4'd0;
+      end else if (same_key) begin
+        present_next[token_input] = 1'b1;
+      end else begin
+        present_next = 4'd1 << token_input;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       collect_valid <= 1'b0;
       present <= 4'd0;
-    end else if (accept) begin
-      if (in_end) begin
-        collect_valid <= 1'b0;
-        present <= 4'd0;
-      end else if (same_key) begin
-        present[token_input] <= 1'b1;
-      end else begin
-        collect_valid <= 1'b1;
-        present <= 4'd1 << token_input;
+    end else begin
+      present <= present_next;
+      if (accept) begin
+        collect_valid <= ~in_end;
       end
     end
   end
@@ -78,34 +89,17 @@ module spg_fold_unit (
     end
   end
 
-  // Operands of a closing record
+  // Line value of a closing record
   logic        left_pair;
-  logic        right_pair;
   logic        left_any;
   logic [31:0] left_value;
   logic [31:0] right_value;
-  logic [31:0] first_x;
-  logic [31:0] first_y;
   logic [31:0] line_value;
 
   assign left_pair = present[0] & present[1];
-  assign right_pair = present[2] & present[3];
   assign left_any = present[0] | present[1];
   assign left_value = present[0] ? value[0] : value[1];
   assign right_value = present[2] ? value[2] : value[3];
-
-  always_comb begin
-    if (left_pair) begin
-      first_x = value[0];
-      first_y = value[1];
-    end else if (right_pair) begin
-      first_x = value[2];
-      first_y = value[3];
-    end else begin
-      first_x = left_value;
-      first_y = right_value;
-    end
-  end
 
   always_comb begin
     case (terms)
@@ -173,22 +167,53 @@ module spg_fold_unit (
     end
   end
 
-  // Adder slots. The operand selects are registered a cycle ahead, since they fan out to all 64
-  // operand bits in front of the adder's first stage.
+  // Adder slots: the second pair of a four-term record in the cycle after its close, the last add of
+  // a three- or four-term record as its first sum leaves the adder, and otherwise the first pair of
+  // the record that closes, taken from the collector as it will stand in that cycle.
   logic second_pair;
   logic three_level;
   logic four_level;
+  logic first_pair;
+  logic next_left_pair;
+  logic next_right_pair;
+
+  assign second_pair = close & (terms == 2'd3);
+  assign three_level = line_valid[LATENCY-1] & has_triple_at[LATENCY-1] & (terms_at[LATENCY-1] == 2'd2);
+  assign four_level = line_valid[LATENCY] & has_triple_at[LATENCY] & (terms_at[LATENCY] == 2'd3);
+  assign first_pair = ~second_pair & ~three_level & ~four_level;
+  assign next_left_pair = present_next[0] & present_next[1];
+  assign next_right_pair = present_next[2] & present_next[3];
+
+  // Operand selects, one-hot and registered a cycle ahead, since each fans out to 32 operand bits in
+  // front of the adder's first stage. Operand a takes v0, v1 or v2 for a first pair, b takes v1, v2
+  // or v3.
+  logic [5:0] a_select;
+  logic [5:0] b_select;
+
+  always_ff @(posedge clk) begin
+    if (rst | clear) begin
+      a_select <= 6'd0;
+      b_select <= 6'd0;
+    end else begin
+      a_select[0] <= second_pair;
+      a_select[1] <= ~second_pair & three_level;
+      a_select[2] <= ~second_pair & ~three_level & four_level;
+      a_select[3] <= first_pair & (next_left_pair | (~next_right_pair & present_next[0]));
+      a_select[4] <= first_pair & ~next_left_pair & ~next_right_pair & ~present_next[0];
+      a_select[5] <= first_pair & ~next_left_pair & next_right_pair;
+      b_select[0] <= second_pair;
+      b_select[1] <= ~second_pair & three_level;
+      b_select[2] <= ~second_pair & ~three_level & four_level;
+      b_select[3] <= first_pair & next_left_pair;
+      b_select[4] <= first_pair & ~next_left_pair & ~next_right_pair & present_next[2];
+      b_select[5] <= first_pair & ~next_left_pair & (next_right_pair | ~present_next[2]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst | clear) begin
       reserved <= '0;
-      second_pair <= 1'b0;
-      three_level <= 1'b0;
-      four_level <= 1'b0;
     end else begin
-      second_pair <= close & (terms == 2'd3);
-      three_level <= line_valid[LATENCY-1] & has_triple_at[LATENCY-1] & (terms_at[LATENCY-1] == 2'd2);
-      four_level <= line_valid[LATENCY] & has_triple_at[LATENCY] & (terms_at[LATENCY] == 2'd3);
       for (int k = 0; k < LATENCY; k++) begin
         reserved[k] <= reserved[k+1];
       end
@@ -206,21 +231,19 @@ module spg_fold_unit (
   logic [31:0] adder_a;
   logic [31:0] adder_b;
 
-  always_comb begin
-    if (second_pair) begin
-      adder_a = data_at[1];
-      adder_b = line_extra;
-    end else if (three_level) begin
-      adder_a = adder_sum;
-      adder_b = data_at[LATENCY];
-    end else if (four_level) begin
-      adder_a = data_at[LATENCY+1];
-      adder_b = adder_sum;
-    end else begin
-      adder_a = first_x;
-      adder_b = first_y;
-    end
-  end
+  assign adder_a = ({32{a_select[0]}} & data_at[1])
+                 | ({32{a_select[1]}} & adder_sum)
+                 | ({32{a_select[2]}} & data_at[LATENCY+1])
+                 | ({32{a_select[3]}} & value[0])
+                 | ({32{a_select[4]}} & value[1])
+                 | ({32{a_select[5]}} & value[2]);
+
+  assign adder_b = ({32{b_select[0]}} & line_extra)
+                 | ({32{b_select[1]}} & data_at[LATENCY])
+                 | ({32{b_select[2]}} & adder_sum)
+                 | ({32{b_select[3]}} & value[1])
+                 | ({32{b_select[4]}} & value[2])
+                 | ({32{b_select[5]}} & value[3]);
 
   spg_fp32_adder u_adder (
     .clk (clk),

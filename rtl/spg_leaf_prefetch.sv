@@ -14,6 +14,7 @@ module spg_leaf_prefetch #(
   input  logic [2:0]   pass_groups,
   input  logic         drain_start,
   input  logic [159:0] entry_end,
+  input  logic [15:0]  entry_filled,
   output logic [1:0]   read_enable,
   output logic [15:0]  read_address,
   input  logic [111:0] read_data,
@@ -31,20 +32,20 @@ module spg_leaf_prefetch #(
   localparam logic [1:0] READ_ODD = 2'd2;
   localparam logic [1:0] MARK = 2'd3;
 
-  // Walk mode
-  logic       stride_two;
+  // Walk mode. Each input has its own copy of the stride, which starts its pointer step.
+  logic [3:0] stride_two;
   logic [1:0] last_group;
   logic [9:0] group_one_start;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      stride_two <= 1'b0;
+      stride_two <= 4'd0;
       last_group <= 2'd0;
     end else if (pass_start) begin
-      stride_two <= 1'b0;
+      stride_two <= 4'd0;
       last_group <= 2'(pass_groups - 3'd1);
     end else if (drain_start) begin
-      stride_two <= 1'b1;
+      stride_two <= 4'hF;
       last_group <= 2'd0;
     end
   end
@@ -62,7 +63,7 @@ module spg_leaf_prefetch #(
   logic [3:0]             more;
   logic [1:0]             group [4];
   logic [9:0]             pointer [4];
-  logic [9:0]             run_end [4];
+  logic [9:0]             last_address [4];
   logic [CREDIT_BITS-1:0] used [4];
   logic [1:0]             stage1 [4];
   logic [1:0]             stage2 [4];
@@ -87,8 +88,8 @@ module spg_leaf_prefetch #(
     assign full = (used[i] == CREDIT_BITS'(DEPTH));
     assign early_read[i] = active[i] & room & more[i];
     assign late_read[i] = active[i] & full & more[i] & pop[i];
-    assign want_mark[i] = active[i] & room & ~more[i] & ~stride_two;
-    assign finished[i] = active[i] & ~more[i] & stride_two;
+    assign want_mark[i] = active[i] & room & ~more[i] & ~stride_two[i];
+    assign finished[i] = active[i] & ~more[i] & stride_two[i];
     assign hungry[i] = (used[i] < CREDIT_BITS'(2));
     assign early_candidate[0][i] = early_read[i] & ~pointer[i][0];
     assign early_candidate[1][i] = early_read[i] & pointer[i][0];
@@ -125,11 +126,18 @@ module spg_leaf_prefetch #(
 
   assign grant_read = grant[0] | grant[1];
 
-  // Input walk
+  // Input walk. An input keeps the address of its last read, found when its run is loaded, so that
+  // the test for more reads after a grant is an equality with the pointer, and it takes the emptiness
+  // of a new run from the directory's flags. In a drain the last read is the last address of the
+  // input's parity in entry 0.
   for (genvar i = 0; i < 4; i++) begin : g_input
     logic [9:0] first_start;
     logic [9:0] next_start;
     logic [9:0] next_end;
+    logic       next_filled;
+    logic [9:0] drain_stop;
+    logic [9:0] stop;
+    logic [9:0] last_next;
 
     // Entry i, then entry 4(g+1)+i at the end of group g
     if (i == 0) begin : g_first
@@ -145,6 +153,32 @@ module spg_leaf_prefetch #(
         default: next_end = entry_end[10*(12+i) +: 10];
       endcase
     end
+
+    always_comb begin
+      case (group[i])
+        2'd0: next_filled = entry_filled[4+i];
+        2'd1: next_filled = entry_filled[8+i];
+        default: next_filled = entry_filled[12+i];
+      endcase
+    end
+
+    if (i < 2) begin : g_drain_stop
+      assign drain_stop = entry_end[9:0] + {9'd0, entry_end[0] ^ 1'(i)};
+    end else begin : g_no_drain
+      assign drain_stop = entry_end[9:0];
+    end
+
+    always_comb begin
+      if (pass_start) begin
+        stop = entry_end[10*i +: 10];
+      end else if (drain_start) begin
+        stop = drain_stop;
+      end else begin
+        stop = next_end;
+      end
+    end
+
+    assign last_next = stop - ((~pass_start & drain_start) ? 10'd2 : 10'd1);
 
     if (i == 0) begin : g_next_first
       always_comb begin
@@ -176,9 +210,12 @@ module spg_leaf_prefetch #(
       end
     end
 
+    // Next address: a step of two keeps the parity and carries into the word address
+    logic       word_carry;
     logic [9:0] stepped;
 
-    assign stepped = pointer[i] + (stride_two ? 10'd2 : 10'd1);
+    assign word_carry = stride_two[i] | pointer[i][0];
+    assign stepped = {pointer[i][9:1] + {8'd0, word_carry}, pointer[i][0] ^ ~stride_two[i]};
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -186,30 +223,30 @@ module spg_leaf_prefetch #(
         more[i] <= 1'b0;
       end else if (pass_start) begin
         group[i] <= 2'd0;
-        more[i] <= (first_start < entry_end[10*i +: 10]);
+        more[i] <= entry_filled[i];
       end else if (drain_start) begin
         group[i] <= 2'd0;
         more[i] <= (10'(i) < entry_end[9:0]);
       end else if (grant_read[i]) begin
-        more[i] <= (stepped < run_end[i]);
+        more[i] <= (pointer[i] != last_address[i]);
       end else if (want_mark[i] & (group[i] != last_group)) begin
         group[i] <= group[i] + 2'd1;
-        more[i] <= (next_start < next_end);
+        more[i] <= next_filled;
       end
     end
 
     always_ff @(posedge clk) begin
       if (pass_start) begin
         pointer[i] <= first_start;
-        run_end[i] <= entry_end[10*i +: 10];
+        last_address[i] <= last_next;
       end else if (drain_start) begin
         pointer[i] <= 10'(i);
-        run_end[i] <= entry_end[9:0];
+        last_address[i] <= last_next;
       end else if (grant_read[i]) begin
         pointer[i] <= stepped;
       end else if (want_mark[i] & (group[i] != last_group)) begin
         pointer[i] <= next_start;
-        run_end[i] <= next_end;
+        last_address[i] <= last_next;
       end
     end
 

@@ -73,6 +73,7 @@ module spg_merge_engine (
 
   // Directory
   logic [159:0] entry_end;
+  logic [15:0]  entry_filled;
   logic [1:0]   append_valid;
   logic [7:0]   append_entry;
   logic [9:0]   write_pointer;
@@ -87,7 +88,8 @@ module spg_merge_engine (
     .append_valid   (append_valid),
     .append_entry   (append_entry),
     .write_pointer  (write_pointer),
-    .entry_end      (entry_end)
+    .entry_end      (entry_end),
+    .entry_filled   (entry_filled)
   );
 
   assign acc_len = entry_end[9:0];
@@ -123,6 +125,7 @@ module spg_merge_engine (
     .pass_groups  (pass_size),
     .drain_start  (drain_begin),
     .entry_end    (entry_end),
+    .entry_filled (entry_filled),
     .read_enable  (read_enable),
     .read_address (read_address),
     .read_data    (read_data),
@@ -335,11 +338,14 @@ module spg_merge_engine (
     end
   end
 
-  // Queue pops: the tree in a pass, the drain words otherwise
+  // Queue pops: the tree in a pass, the drain words otherwise. The tree sees its inputs only while a
+  // pass runs and a drain never overlaps a pass, so the two are merged without a select.
   logic [3:0] drain_pop;
 
   assign drain_pop = {2'b00, drain_transfer & drain_valid[1], drain_transfer & drain_valid[0]};
-  assign pop = pass_busy ? tree_pop : drain_pop;
+  assign pop = tree_pop | drain_pop;
+
+  assert property (@(posedge clk) disable iff (rst) ~((tree_pop != 4'd0) & (drain_pop != 4'd0)));
 
   // The sequencer starts a pass only after the products have landed
   assert property (@(posedge clk) disable iff (rst) ~(pass_busy & (in_valid != 2'b00)));
