@@ -1,19 +1,22 @@
-# Layout stages: floorplan, placement, clock tree, early sign-off and the floorplan check
+# Layout stages: floorplan, placement, clock tree, routing, GDS, early sign-off and the floorplan check
 
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_LIB := $(wildcard flow/lib/*.tcl)
 FLOW_DESIGN := flow/$(DESIGN)
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl)
-PLACE_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl place.tcl scan.tcl)
+PLACE_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl routing_layers.tcl place.tcl scan.tcl)
 CTS_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl cts.tcl)
+GROUTE_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl routing_layers.tcl groute.tcl)
+ROUTE_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl route.tcl)
 PNR_ENV = PNR_BUILD=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC)
 LAYOUT_VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+LAYOUT_WINDOW := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash
 
-.PHONY: floorplan place cts picture early check-floorplan check-floorplan-fails
+.PHONY: floorplan place cts groute route gds picture early check-floorplan check-floorplan-fails
 
 # The last netlist of the flow, with its scan chains, is the one proved equal to the RTL
-EQ_NETLIST := $(PNR_DIR)/4_cts.v
+EQ_NETLIST := $(PNR_DIR)/5_route.v
 EQ_SCAN := 1
 
 define pnr_stage
@@ -50,6 +53,43 @@ $(PNR_DIR)/cts.sha: FORCE $(PNR_DIR)/3_place.def
 $(PNR_DIR)/4_cts.def $(PNR_DIR)/4_cts.v $(PNR_DIR)/4_cts.paths.txt &: $(PNR_DIR)/cts.sha
 	$(call pnr_stage,$(FLOW_DESIGN)/cts.tcl,cts)
 	grep -E '^Clock tree:' $(PNR_DIR)/cts.log
+
+# Global routing, with repair on its parasitics and a picture of the congestion
+groute: $(PNR_DIR)/5_1_groute.odb $(PNR_DIR)/5_1_groute.png
+
+$(PNR_DIR)/groute.sha: FORCE $(PNR_DIR)/4_cts.def
+	$(call stamp,$(PNR_DIR)/cts.sha $(FLOW_LIB) $(GROUTE_SCRIPTS) $(FAST_LIBS),$(PNR))
+
+$(PNR_DIR)/5_1_groute.odb $(PNR_DIR)/5_1_groute.def $(PNR_DIR)/5_1_groute.paths.txt &: $(PNR_DIR)/groute.sha
+	$(call pnr_stage,$(FLOW_DESIGN)/groute.tcl,groute)
+	grep -E '^Global route: (core|.*overflow|worst (setup|hold) slack func)' $(PNR_DIR)/groute.log
+
+$(PNR_DIR)/5_1_groute.png: $(PNR_DIR)/5_1_groute.def $(FLOW_DESIGN)/congestion.tcl $(FLOW_DESIGN)/routing_layers.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ $(LAYOUT_WINDOW) $(FLOW_DESIGN)/congestion.tcl > $(PNR_DIR)/congestion.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/congestion.log; exit 1; }
+
+# Detailed routing, antennas and fill
+route: $(PNR_DIR)/5_route.def
+
+$(PNR_DIR)/route.sha: FORCE $(PNR_DIR)/5_1_groute.odb
+	$(call stamp,$(PNR_DIR)/groute.sha $(FLOW_LIB) $(ROUTE_SCRIPTS),$(PNR))
+
+$(PNR_DIR)/5_route.def $(PNR_DIR)/5_route.odb $(PNR_DIR)/5_route.v $(PNR_DIR)/5_route.paths.txt &: $(PNR_DIR)/route.sha
+	$(call pnr_stage,$(FLOW_DESIGN)/route.tcl,route)
+	grep -E '^Route: (core|worst (setup|hold) slack func|.*violations|.*antenna|detailed)' $(PNR_DIR)/route.log
+
+# GDS: the routed DEF streamed with the kit's layer map, each cell an instance of its kit layout
+PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(MEMORIES:%=$(PLATFORM)/lef/%.lef)
+PLATFORM_GDS := $(foreach vt,L R SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+gds: $(PNR_DIR)/6_final.gds
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/5_route.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(PLATFORM_LEFS) \
+		--gds $(PLATFORM_GDS) --empty 'fakeram.*' --top $(DESIGN) -o $@ > $(PNR_DIR)/gds.log 2>&1 \
+		|| { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+	tail -3 $(PNR_DIR)/gds.log
 
 picture: $(PNR_DIR)/3_place.png
 

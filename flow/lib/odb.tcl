@@ -115,8 +115,10 @@ proc move_cells {insts x y} {
   }
 }
 
-# Position from the core's lower left corner, snapped to the sites and rows; upright macros only
-proc place_bank {inst x y orientation} {
+# Position from the core's lower left corner, snapped to the sites and rows; upright macros only. The
+# pins on the left edge must also lie on their layer's tracks, or the router finds no way into them,
+# so a bank whose row puts them off the tracks moves up or down (direction 1 or -1) by whole rows.
+proc place_bank {inst x y orientation direction} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set row [lindex [$block getRows] 0]
@@ -124,9 +126,36 @@ proc place_bank {inst x y orientation} {
   set sx [um [$site getWidth]]
   set sy [um [$site getHeight]]
   set snapped_x [expr {[um [$core xMin]] + round($x / $sx) * $sx}]
-  set snapped_y [expr {[um [$core yMin]] + floor($y / $sy + 1e-6) * $sy}]
-  place_macro -macro_name [$inst getName] -location [list $snapped_x $snapped_y] -orientation $orientation -exact
+  set rows [expr {int(floor($y / $sy + 1e-6))}]
+
+  set pin [lindex [pin_boxes [$inst getMaster]] 0]
+  lassign $pin layer pin_y
+  lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer $layer]] getGridPatternY 0] origin - step
+  for {set tries 0} {$tries < 64} {incr tries} {
+    set snapped_y [expr {[$core yMin] + $rows * [$site getHeight]}]
+    if {($snapped_y + $pin_y - $origin) % $step == 0} {
+      break
+    }
+    incr rows $direction
+  }
+  place_macro -macro_name [$inst getName] -location [list $snapped_x [um $snapped_y]] -orientation $orientation -exact
   $inst setPlacementStatus LOCKED
+}
+
+# Layer and centre height (in database units from the master's origin) of each signal pin shape
+proc pin_boxes {master} {
+  set boxes {}
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      }
+    }
+  }
+  return $boxes
 }
 
 # Run banks by engine: region 0 banks (0, 1) on the west side of the channel, region 1 on the east

@@ -34,12 +34,19 @@ proc cell_area {inst} {
   expr {[um [$master getWidth]] * [um [$master getHeight]]}
 }
 
+proc is_filler {inst} {
+  expr {[[$inst getMaster] getType] eq "CORE_SPACER"}
+}
+
+# Cells, taps and macros over the core, fillers aside
 proc core_utilization {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set used 0.0
   foreach inst [$block getInsts] {
-    set used [expr {$used + [cell_area $inst]}]
+    if {![is_filler $inst]} {
+      set used [expr {$used + [cell_area $inst]}]
+    }
   }
   expr {100.0 * $used / ([um [$core dx]] * [um [$core dy]])}
 }
@@ -66,7 +73,7 @@ proc channel_utilization {} {
     dict set near $engine 0
   }
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced] || [is_filler $inst]} {
       continue
     }
     set center [inst_center $inst]
@@ -98,13 +105,13 @@ proc channel_utilization {} {
   return $figures
 }
 
-# Shares of the standard cells by threshold voltage, taps aside
+# Shares of the standard cells by threshold voltage, taps and fillers aside
 proc vt_shares {} {
   set counts {LVT 0 RVT 0 SLVT 0}
   set total 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match TAPCELL* $master] || ![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+    if {[string match TAPCELL* $master] || [is_filler $inst] || ![regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
       continue
     }
     dict incr counts [dict get {L LVT R RVT SL SLVT} $flavour]

@@ -283,13 +283,41 @@ proc drive_port {port net} {
   }
 }
 
+# The nearest place to x on the south edge where a pin of this layer stays three tracks clear of the
+# other ports' pins. place_pin puts a pin where it is told, even on top of another port's pin, and the
+# router then stops on the pair.
+proc free_south_x {layer x port} {
+  set pitch [um [[[ord::get_db_tech] findLayer $layer] getPitch]]
+  set taken {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getName] eq $port} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq $layer && [$box yMin] <= 0} {
+          lappend taken [um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        }
+      }
+    }
+  }
+  for {set step 0} {$step < 200} {incr step} {
+    foreach candidate [list [expr {$x + $step * $pitch}] [expr {$x - $step * $pitch}]] {
+      if {[lsearch -exact [lmap other $taken {expr {abs($other - $candidate) < 3 * $pitch}}] 1] < 0} {
+        return $candidate
+      }
+    }
+  }
+  error "no free place for $port on $layer near $x um"
+}
+
 # Scan ports on the south edge under the chain's first and last flops, which slice_order keeps at
 # the south end of the slice, and the output's buffer beside the last flop. Global placement left
 # that buffer by the port's floorplan position, across the core.
 proc place_scan_ports {flops scan_in scan_out layer} {
   foreach port [list $scan_in $scan_out] inst [list [lindex $flops 0] [lindex $flops end]] {
     lassign [inst_center $inst] x
-    place_pin -pin_name $port -layer $layer -location [list $x 0] -force_to_die_boundary
+    place_pin -pin_name $port -layer $layer -location [list [free_south_x $layer $x $port] 0] -force_to_die_boundary
   }
   set driver [net_driver [[[ord::get_db_block] findBTerm $scan_out] getNet]]
   if {$driver ne ""} {

@@ -19,7 +19,7 @@ foreach inst [block_insts fakeram7_256x32 g_set*] {
   set slot [expr {$kind eq "a" ? $index : 4 + $index}]
   set x [expr {($slot / 2) * $pair_pitch + ($slot % 2) * ($bank_width + $op_channel)}]
   set y [expr {$operand_set == 0 ? $core_height - $macro_rows_height : 0}]
-  place_bank $inst $x $y [expr {$slot % 2 ? "R0" : "MY"}]
+  place_bank $inst $x $y [expr {$slot % 2 ? "R0" : "MY"}] [expr {$operand_set == 0 ? -1 : 1}]
 }
 
 # Run banks: region 0 (banks 0, 1) west of the engine's channel and region 1 (banks 2, 3) east of it,
@@ -61,5 +61,5 @@ foreach inst [block_insts fakeram_256x64 g_engine*] {
   } else {
     set y [expr {($outer ? 0 : 1) * $macro_rows_height}]
   }
-  place_bank $inst $x $y [expr {$bank >= 2 ? "R0" : "MY"}]
+  place_bank $inst $x $y [expr {$bank >= 2 ? "R0" : "MY"}] [expr {$north ? -1 : 1}]
 }

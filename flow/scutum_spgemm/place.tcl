@@ -7,11 +7,16 @@ read_db $build_dir/2_floorplan.odb
 define_scenes $modes [list slow $slow_libs]
 source $platform/setRC.tcl
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Placement sees the routing stage's layers and capacity, so that it makes room for wires where global
+# routing would be short of tracks: in front of the middle engines, the sorter and the distributor stand
+# under the buses to the eastern engines and the packer.
+source [file join [file dirname [info script]] routing_layers.tcl]
 
 # Engine guides: each engine's logic stays in its channel and in a strip of the middle in front of the
-# engine, off the neighbours' channels. Fenced, since the placer has no softer guide.
-set mouth_depth 20.0
+# engine, off the neighbours' channels. Fenced, since the placer has no softer guide. The strips are
+# 10 um deep: at 20 um the two rows of them left the distributor and the buses to the eastern engines
+# an 11 um corridor, and global routing overflowed there.
+set mouth_depth 10.0
 set core_middle [expr {[um [[[ord::get_db_block] getCoreArea] yCenter]]}]
 dict for {engine boxes} [engine_boxes] {
   lassign $boxes channel outline
@@ -38,7 +43,7 @@ dict for {engine group} $groups {
   puts "Engine guide $engine: [llength [$group getInsts]] cells"
 }
 
-global_placement -timing_driven -density 0.6
+global_placement -timing_driven -routability_driven -density 0.6
 
 # Chains by location: each clock's flops in slices from the west, equal lengths within a clock, and
 # the scan ports moved under each chain's ends
@@ -66,6 +71,9 @@ foreach inst [block_insts fakeram_256x64] {
 set reset_sync [synchronizer_cells u_core_reset_sync core_rst_n]
 move_cells $reset_sync [expr {($operand_east + $engine_west) / 2}] [expr {$south_engine_top + 1.0}]
 puts "Reset synchronizer: [llength $reset_sync] cells at the head of the spine"
+
+# A buffer at every port that switches, beside its pin; the stitched scan outputs get theirs too
+buffer_ports
 
 # Global placement leaves some cells over the macros, which legalisation moves by up to 60 um. We
 # legalise before repair, so that repair times the cells where they will stay.
