@@ -53,3 +53,12 @@ cells plus macros.
      - not routed
      -
      - 40,804 placed
+   * - 06 first routing trial
+     - working tree before 4b6c224
+     - detailed route
+     - +16.9
+     - 0
+     - +5.3
+     - 20 tracks at global route
+     - 0
+     - not recorded
