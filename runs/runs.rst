@@ -62,3 +62,12 @@ cells plus macros.
      - 20 tracks at global route
      - 0
      - not recorded
+   * - 07 full flow, clean checkout
+     - 4b6c224
+     - detailed route
+     - +17.1
+     - 0
+     - +2.2
+     - 20 tracks at global route
+     - 0
+     - 38,280 placed (17,213 cells, 21,067 macros)

@@ -11,38 +11,42 @@ clock, and then taken to 625 ps by timing ECO on the routed database.
 
 ![Placed layout](runs/layout_placed.png)
 
-The block is **not signed off**. This revision reaches placement; clock trees, routing and the full
-sign-off run are the next work. Open items are listed below.
+The block is **not signed off**. The flow routes it with no router violation and the routed
+netlist is proved equal to the RTL, but the whole sign-off run has not been made yet. Open items are
+listed below.
 
 ## Targets and results
 
 | Target | Specification | Result | Run, commit |
 |---|---|---|---|
-| core clock, setup at SS | 652 ps; placement within -33 ps | +15.7 ps placed, +12.3 ps after the clock tree (flow's timer, no sign-off run yet) | runs 04, 3956eb9 |
-| fabric clock, setup at SS | 1.25 ns | +232.6 ps placed, +227.0 ps after the clock tree | runs 04, 3956eb9 |
-| hold at SS and FF | slack >= 0 | +1.9 ps at FF after the clock tree (flow's timer) | runs 04, 3956eb9 |
-| merge rate, sustained workload | at least 5.4 triples per pass cycle | 5.54 | bench run test=workload, 812ba51 |
-| synthesized cells | about 80,000 planned, ceiling 160,000 | 85,950 (27,369 flip-flops) | runs 04, 3956eb9 |
+| core clock, setup at SS | 652 ps | +17.1 ps routed (flow's timer; -51.0 ps on one endpoint after placement, +11.7 ps after the clock tree) | runs 07, 4b6c224 |
+| fabric clock, setup at SS | 1.25 ns | +163.8 ps after the clock tree | runs 07, 4b6c224 |
+| hold at SS and FF | slack >= 0 | +2.2 ps at FF routed (flow's timer) | runs 07, 4b6c224 |
+| router violations, antennas | none | 0, 0 | runs 07, 4b6c224 |
+| equivalence, routed netlist against the RTL | proved | EQUIVALENT | runs 07, 4b6c224 |
+| merge rate, sustained workload | at least 5.4 triples per pass cycle | 5.54 | bench run test=workload, 4b6c224 |
+| synthesized cells | about 80,000 planned, ceiling 160,000 | 87,147 (27,555 flip-flops) | runs 07, 4b6c224 |
 | macros | 36 | 36 (12 fakeram7_256x32, 24 fakeram_256x64) | |
-| SLVT share | at most 35%, base at or under about 25% | 8.1% of synthesized cells, 6.5% after the clock tree | runs 04, 3956eb9 |
-| utilization, outline | 58%, 4:3 | 59.0% placed in a 298.08 x 223.56 um die sized to 58% (outline not frozen yet) | runs 04, 3956eb9 |
-| static IR drop | 2.5% per rail | not measured yet (no routed layout) | |
-| DRC, LVS, antennas | clean | not run yet (no routed layout) | |
+| SLVT share | at most 35%, base at or under about 25% | 6.9% synthesized, 8.7% routed | runs 07, 4b6c224 |
+| utilization, outline | 58%, 4:3 | 59.4% placed in a 298.08 x 223.56 um die sized to 58% (outline not frozen yet) | runs 07, 4b6c224 |
+| static IR drop | 2.5% per rail | not measured yet | |
+| DRC, LVS | clean | not run yet | |
 | line and branch coverage | 90% | 99.8% of lines, 99.4% of branches | sign-off coverage check, 3956eb9 |
-| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | runs 05, 812ba51 |
+| mutants | 26 of 30, 14 of 20 in control | 26 of 30, 19 of 20 | runs 05, 812ba51; passes again at 4b6c224 |
 
 ## Building and checking
 
 `make check` is the test command: the model's own tests, the sign-off command's function checks
 (design, bench, coverage, mutants), the four-state simulation, synthesis, floorplan and placement,
-the floorplan and scan check (and its failing case), equivalence of the placed netlist with the RTL,
-and sign-off's early constraint and tap checks. `.ci/run` installs what these need and runs it.
+the floorplan and scan check (and its failing case), the clock tree and routing with equivalence of
+the routed netlist with the RTL, and sign-off's early constraint and tap checks. `.ci/run` installs what these need and runs it.
 Stages are redone only when the content of their inputs changes; `build/` holds every result.
 
 | Target | What it does |
 |---|---|
 | `make synth` | synthesis at the slow corner into `build/syn/` |
-| `make place` | floorplan, power grid, scan, placement into `build/pnr/` |
+| `make place`, `make cts` | floorplan, power grid, scan, placement and clock tree into `build/pnr/` |
+| `make groute`, `make route`, `make gds` | global and detailed routing, and the GDS |
 | `make bench`, `make xprop` | the testbench's runs, and the four-state run after reset |
 | `make eq` | equivalence of the last netlist of the flow with the RTL |
 | `make early` | the sign-off command's early checks on the placed layout |
@@ -66,19 +70,22 @@ signoff/scutum_spgemm.toml` is a sign-off.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking testbench |
 | `constraints/` | the SDC of each mode |
-| `flow/` | floorplan, power grid, scan and placement scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree and routing scripts |
 | `signoff/` | the sign-off configuration, the locked limits and the pending list |
 | `runs/` | the runs table, a record of each run that decided something, and the layout picture |
 | `tools/` | everything that names a specific tool |
 
 ## Open items
 
-- Routing, GDS, the whole sign-off run (timing with extracted parasitics, power, IR drop, DRC, LVS,
-  crossings, structure, gate-level simulation) and the pending list that comes from it are the next
-  work. The slack figures above are from the flow's own timer with estimated parasitics.
+- The whole sign-off run (timing with extracted parasitics at every corner, clocks, power, IR drop,
+  DRC, LVS, crossings, structure, gate-level simulation) and the pending list that comes from it are
+  the next work. The slack figures above are from the flow's own timer. The power sources (bumps) are
+  not yet entered in the sign-off configuration, and the Liberty, LEF, SPEF and SDC hand-off views are
+  not built yet.
+- Global routing still leaves 20 tracks of horizontal overflow, which detailed routing resolves.
 - The outline follows the netlist until RTL freeze; it is then fixed from the scan-inserted netlist.
 - The scan shift simulation through every chain is not written yet.
-- Hold at FF after the clock tree has only 1.9 ps of margin in the flow's timer.
+- Hold at FF after routing has only 2.2 ps of margin in the flow's timer.
 - The kit's FF RVT library of the simple cells is internally another release, whose XOR2 and XNOR2 arcs
   do not match the SS cells, so the timer skips them at FF and hold through those cells is not timed
   there (runs/04_placement_and_clock_tree.rst).
