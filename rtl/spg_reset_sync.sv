@@ -19,7 +19,22 @@ module spg_reset_sync (
     end
   end
 
-  // Scan controls the reset straight from the port
-  assign rst_n_out = test_mode ? rst_n_in : second;
+  // Scan controls the reset straight from the port. The bypass is built from kept kit cells, so that
+  // synthesis cannot merge it into the logic that the reset feeds, and test_mode = 0 then cuts the
+  // port off at one gate in functional mode.
+  logic functional;
+
+  INVx1_ASAP7_75t_R u_mode_invert (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_n_in),
+    .B1 (functional),
+    .B2 (second),
+    .Y  (rst_n_out)
+  );
 
 endmodule

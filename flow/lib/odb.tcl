@@ -87,7 +87,8 @@ proc macro_area {} {
   return $area
 }
 
-# A synchronizer's cells by instance name, with the cells that read its raw input or its flops
+# A synchronizer's cells by instance name, with the cells that read its raw input or its flops. The
+# synchronized output's own wide net is left to its buffer tree.
 proc synchronizer_cells {prefix port} {
   set cells [block_insts * $prefix.*]
   set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -99,7 +100,11 @@ proc synchronizer_cells {prefix port} {
     }
   }
   foreach net $nets {
-    foreach load [net_loads $net] {
+    set loads [net_loads $net]
+    if {[llength $loads] > 8} {
+      continue
+    }
+    foreach load $loads {
       lappend cells [$load getInst]
     }
   }

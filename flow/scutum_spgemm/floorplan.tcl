@@ -7,6 +7,10 @@ link_design $design
 read_sdc $sdc_func
 source $platform/setRC.tcl
 
+# The reset bypass keeps the two cells of the RTL through every repair, so that test_mode = 0 cuts
+# each reset port off at one gate in functional mode
+set_dont_touch [get_cells {u_core_reset_sync.u_* u_fabric_reset_sync.u_*}]
+
 source [file join [file dirname [info script]] scan.tcl]
 set scan_flops [scan_candidates $scan_flop_pattern]
 
