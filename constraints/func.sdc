@@ -22,7 +22,11 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Port environment
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing views are written with SDC_DRIVING_CELL=0, since the timing model would
+# count the clock port's driving cell into every arc.
+if {![info exists ::env(SDC_DRIVING_CELL)] || $::env(SDC_DRIVING_CELL)} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # On-chip variation
