@@ -15,11 +15,12 @@ source [file join [file dirname [info script]] scan.tcl]
 set scan_flops [scan_candidates $scan_flop_pattern]
 
 # Outline from the scan-inserted netlist: cells (scan twins in place of plain flops) and macros at 58%
-# of the core, a 4:3 die whose sides are whole multiples of the row height and the site width. At RTL
-# freeze the die's width goes into frozen_die_width, and the outline stays as it is from then on.
+# of the core, a 4:3 die whose sides are whole multiples of the row height and the site width. The
+# outline is frozen: at RTL freeze the scan-inserted netlist had 16,306 um2 of cells and 21,067 um2 of
+# macros, which gave a die of 299.16 x 224.37 um, and the die keeps that width from then on.
 set utilization 0.58
 set core_margin 2.16
-set frozen_die_width {}
+set frozen_die_width 299.16
 
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
