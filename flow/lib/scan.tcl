@@ -185,6 +185,41 @@ proc swap_scan_flops {flops scan_cell enable_port} {
   llength $flops
 }
 
+# Synthesis ties the test enable of the clock gates that it infers low, which would stop their clocks
+# while the chains shift. Each gate's SE goes to the scan enable net, and the ties that fed them go.
+proc gate_test_enables {enable_port} {
+  set enable [port_fanout_net $enable_port]
+  set ties {}
+  set count 0
+  foreach inst [block_insts ICG*] {
+    set pin [$inst findITerm SE]
+    set net [$pin getNet]
+    if {$net eq $enable} {
+      continue
+    }
+    if {$net ne "NULL"} {
+      set driver [net_driver $net]
+      if {$driver ne ""} {
+        lappend ties [$driver getInst]
+      }
+      $pin disconnect
+    }
+    $pin connect $enable
+    incr count
+  }
+  foreach inst [lsort -unique $ties] {
+    if {![string match TIELO* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm L] getNet]
+    if {[llength [net_loads $net]] == 0} {
+      odb::dbNet_destroy $net
+      odb::dbInst_destroy $inst
+    }
+  }
+  return $count
+}
+
 proc scan_flops {masters} {
   block_insts $masters
 }

@@ -66,6 +66,7 @@ tapcell -distance 25 \
   -halo_width_y 0.54
 
 puts "Scan: [swap_scan_flops $scan_flops $scan_cell $scan_enable] flops swapped for $scan_cell"
+puts "Scan: [gate_test_enables $scan_enable] clock gates' test enables moved onto $scan_enable"
 
 source [file join [file dirname [info script]] pins.tcl]
 source [file join [file dirname [info script]] pdn.tcl]
