@@ -6,6 +6,10 @@ PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
 SIM := poppy
 # Four-state simulation; the command takes the top, then files and plusargs
 SIM_FOUR_STATE := $(SIM) sim --timescale 1ns/1ps --top
+# Scan shift simulation of a gate netlist in four states, without its cells' timing; the command takes
+# the top, then files
+SCAN_SIM_THREADS := 4
+SCAN_SIM_RUN := $(SIM) sim --timescale 1ns/1ps -nospecify --threads $(SCAN_SIM_THREADS) --top
 EQUIV := eqcheck
 
 # Synthesis
