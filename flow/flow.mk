@@ -114,3 +114,44 @@ check-floorplan-fails:
 	else \
 		grep FAIL $(PNR_DIR)/check_bad.log; echo "check_floorplan failed the bad layout, as it must"; \
 	fi
+
+# Routed layout: macros, supplies, unrouted nets, and router markers and slack that signoff/pending
+# doesn't list. The second target must see the check fail on a small layout that breaks each of them.
+.PHONY: check-route check-route-fails check-vt check-vt-fails
+ROUTE_CHECK_LOG ?= $(PNR_DIR)/check_route.log
+ROUTE_CHECK_LINES := grep -E '^(PASS|FAIL|     |check_route)'
+
+# A run that stops before its summary line has not judged everything, so it fails here, and it does not
+# count as the failure that the second target looks for.
+check-route: $(PNR_DIR)/5_route.def $(MACRO_LIBS)
+	@ROUTE_DIR=$(PNR_DIR) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) $(PNR) scripts/check_route.tcl \
+		> $(ROUTE_CHECK_LOG) 2>&1; status=$$?; $(ROUTE_CHECK_LINES) $(ROUTE_CHECK_LOG); \
+	grep -q '^check_route: ' $(ROUTE_CHECK_LOG) || { tail -5 $(ROUTE_CHECK_LOG); status=1; }; exit $$status
+
+check-route-fails: $(MACRO_LIBS)
+	@mkdir -p $(PNR_DIR)
+	@ROUTE_DIR=tests/cases/route_bad SDC_FUNC=tests/cases/route_bad/func.sdc SDC_SHIFT=tests/cases/route_bad/shift.sdc \
+		PENDING=tests/cases/route_bad/pending $(PNR) scripts/check_route.tcl > $(PNR_DIR)/check_route_bad.log 2>&1; \
+	$(ROUTE_CHECK_LINES) $(PNR_DIR)/check_route_bad.log; \
+	if grep -q '^check_route: [1-9]' $(PNR_DIR)/check_route_bad.log; then \
+		echo "check_route failed the bad layout, as it must"; \
+	else \
+		tail -5 $(PNR_DIR)/check_route_bad.log; echo "check_route did not fail the layout that breaks the routing bars"; exit 1; \
+	fi
+
+# SLVT share of the routed netlist against the cap and the base revision's aim, and the same check
+# seen to fail on netlists over each
+check-vt: $(PNR_DIR)/5_route.v
+	tclsh scripts/check_vt.tcl $(PNR_DIR)/5_route.v
+
+check-vt-fails:
+	@mkdir -p $(PNR_DIR)
+	@for netlist in tests/cases/vt_bad/*.v; do \
+		tclsh scripts/check_vt.tcl $$netlist > $(PNR_DIR)/check_vt_bad.log 2>&1; \
+		cat $(PNR_DIR)/check_vt_bad.log; \
+		if grep -q '^check_vt: [1-9]' $(PNR_DIR)/check_vt_bad.log; then \
+			echo "check_vt failed $$netlist, as it must"; \
+		else \
+			echo "check_vt did not fail $$netlist, which is over the SLVT share"; exit 1; \
+		fi; \
+	done
