@@ -536,6 +536,14 @@ def case_issue_rate():
     return jobs
 
 
+def case_pair_rate():
+    rng = random.Random(10)
+    values = lambda index: random_value(rng)
+    ksteps = [kstep([band_rows(band)[30]], range(band, 4096, 8), values, values) for band in range(ENGINES)]
+    description = "6 k-steps of 1 A entry x 512 B entries, each in a band of its own and a set of its own"
+    return [ksteps_job(description, ksteps, rng=rng)]
+
+
 # Sustained workload
 
 def workload_job(rng, description, kstep_count, rows_per_band, columns, row_pool_size, column_pool_size):
@@ -644,6 +652,7 @@ CASES = {
     "error_after_tlast": case_error_after_tlast,
     "stream_errors": case_stream_errors,
     "issue_rate": case_issue_rate,
+    "pair_rate": case_pair_rate,
     "workload": case_workload,
     "arithmetic": case_arithmetic,
 }
