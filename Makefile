@@ -102,6 +102,29 @@ check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff/function
 
+# Sign-off of the whole design: every stage to GDS and the views, the sign-off command, then the
+# project's own checks. Each of them runs even when one before it fails; the failures are listed at
+# the end. A verdict of SIGNOFF OPEN exits 0, so its line is printed last.
+SIGNOFF_CHECKS := check-model xprop check-floorplan check-floorplan-fails eq check-scan check-scan-fails \
+	check-route check-vt
+SIGNOFF_LOG := build/signoff/$(DESIGN).log
+
+.PHONY: signoff
+signoff:
+	$(MAKE) gds views
+	@mkdir -p $(dir $(SIGNOFF_LOG))
+	@rm -f $(SIGNOFF_LOG).status
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 | tee $(SIGNOFF_LOG)
+	@failed=""; \
+	[ "$$(cat $(SIGNOFF_LOG).status 2> /dev/null)" = 0 ] || failed=" signoff"; \
+	for check in $(SIGNOFF_CHECKS); do \
+		echo "make $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; else echo "make signoff: every check passed"; fi; \
+	grep -E '^SIGNOFF ' $(SIGNOFF_LOG) || echo "SIGNOFF: no verdict from the sign-off command"; \
+	[ -z "$$failed" ]
+
 # Small picture of the placed layout for the README
 runs/layout_placed.png: $(PNR_DIR)/3_place.png
 	convert $< -resize 640x -colors 64 $@

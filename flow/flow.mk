@@ -13,7 +13,7 @@ PNR_ENV = PNR_BUILD=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_S
 LAYOUT_VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 LAYOUT_WINDOW := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash
 
-.PHONY: floorplan place cts groute route gds picture early check-floorplan check-floorplan-fails
+.PHONY: floorplan place cts groute route gds power-sources picture early check-floorplan check-floorplan-fails
 
 # The last netlist of the flow, with its scan chains, is the one proved equal to the RTL
 EQ_NETLIST := $(PNR_DIR)/5_route.v
@@ -90,6 +90,42 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/5_route.def scripts/merge_gds.py
 		--gds $(PLATFORM_GDS) --empty 'fakeram.*' --top $(DESIGN) -o $@ > $(PNR_DIR)/gds.log 2>&1 \
 		|| { tail -20 $(PNR_DIR)/gds.log; exit 1; }
 	tail -3 $(PNR_DIR)/gds.log
+
+# Sign-off's supply feed points under the bumps, from the routed grid; the file is committed
+power-sources: $(PNR_DIR)/5_route.def scripts/power_sources.py
+	python3 scripts/power_sources.py $< -o signoff/$(DESIGN).bumps.toml
+
+# Hand-off views: a timing model at each corner, each in a session of its own, and the abstract,
+# parasitics, constraints, netlist and layout, which hold at every corner
+.PHONY: views
+VIEWS_DIR ?= build/views
+VIEWS_CORNERS := slow fast typical
+VIEWS_ENV = PNR_BUILD=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) SDC_FUNC=$(FUNC_SDC)
+VIEWS_COMMON := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .spef .sdc .v)
+VIEWS_INPUTS = $(PNR_DIR)/route.sha $(FUNC_SDC) $(MACRO_LIBS) $(FLOW_LIB) $(FLOW_DESIGN)/views.tcl \
+	$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
+
+define views_session
+$(VIEWS_ENV) VIEWS_CORNER=$(1) VIEWS_COMMON=$(2) $(PNR) $(FLOW_DESIGN)/views.tcl > $(VIEWS_DIR)/$(1).log 2>&1 \
+	|| { tail -20 $(VIEWS_DIR)/$(1).log; exit 1; }
+grep -E '^Views:' $(VIEWS_DIR)/$(1).log
+endef
+
+views: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.lib) $(VIEWS_COMMON) $(VIEWS_DIR)/$(DESIGN).gds
+
+$(VIEWS_DIR)/views.sha: FORCE $(PNR_DIR)/5_route.odb $(MACRO_LIBS)
+	$(call stamp,$(VIEWS_INPUTS),$(PNR))
+
+# The slow session extracts the parasitics that the other corners read
+$(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_COMMON) &: $(VIEWS_DIR)/views.sha
+	$(call views_session,slow,1)
+
+$(VIEWS_DIR)/$(DESIGN)_fast.lib $(VIEWS_DIR)/$(DESIGN)_typical.lib: $(VIEWS_DIR)/$(DESIGN)_%.lib: \
+		$(VIEWS_DIR)/views.sha $(VIEWS_DIR)/$(DESIGN).spef
+	$(call views_session,$*,0)
+
+$(VIEWS_DIR)/$(DESIGN).gds: $(PNR_DIR)/6_final.gds
+	cp $< $@
 
 picture: $(PNR_DIR)/3_place.png
 
