@@ -93,7 +93,8 @@ SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: check check-model check-function
-check: check-model check-function xprop place check-floorplan check-floorplan-fails eq early
+check: check-model check-function xprop place check-floorplan check-floorplan-fails eq early check-route \
+	check-route-fails check-vt check-vt-fails check-scan check-scan-fails
 
 check-model:
 	python3 -m pytest tests/model -q
@@ -106,7 +107,7 @@ check-function:
 # project's own checks. Each of them runs even when one before it fails; the failures are listed at
 # the end. A verdict of SIGNOFF OPEN exits 0, so its line is printed last.
 SIGNOFF_CHECKS := check-model xprop check-floorplan check-floorplan-fails eq check-scan check-scan-fails \
-	check-route check-vt
+	check-route check-route-fails check-vt check-vt-fails
 SIGNOFF_LOG := build/signoff/$(DESIGN).log
 
 .PHONY: signoff
