@@ -26,9 +26,11 @@ had moved the draw and brought in a new survivor. The testbench of commit 812ba5
      - the pair generator issues short columns at half rate; the issue-rate check of the limits run
        sees 2,897 cycles outside passes against 2,312 allowed (the design takes about 1,887)
    * - pair walk b_credit reset value
-     - survives
-     - pair mode issues six products a cycle instead of eight; 2,225 cycles against 2,286 allowed. A
-       bound tight enough to catch it would sit within 8% of today's timing, so we left it
+     - caught (commit 8e4d9c4)
+     - pair mode issues six products a cycle instead of eight. The issue_rate case missed it (2,221
+       cycles against 2,286 allowed). The case pair_rate has columns of one A entry and 512 B entries,
+       where the issue rule gives two B entries a cycle: the mutant takes 4,119 cycles against 3,669
+       allowed, the design 3,609
    * - sorter key bit 26 at level 5
      - cannot show
      - the bit matters only when lanes 6 and 7 hold one band's products, which happens only in full
@@ -43,9 +45,14 @@ had moved the draw and brought in a new survivor. The testbench of commit 812ba5
        is read twice before it is written again
    * - sequencer abort wait shortened
      - cannot show
-     - the last products reach the banks 12 cycles after the abort, and the error beat's handshake
-       ends the job about two cycles after that; a test of an error during issue in every band,
-       followed by a good job, would catch a wait shorter than the pipeline
+     - the stuck bit cuts the abort wait from 16 cycles to 8. With the wait set by hand, any wait of 5
+       or more looked the same at the ports: the last products land in the banks 11 cycles after the
+       abort, and what is still in flight is cleared by the next job's start. Waits of 4 or less let
+       sorter products into the next job's runs, and the malformed run's stream_errors sweep fails
+       them. The mutant only brings the error beat, DONE and the interrupt 8 cycles earlier, which the
+       specification does not bound
 
-The check passes exactly at its bar, so a change of RTL that moves the draw can make it fail again.
+With the pair_rate case the check catches 27 of 30 over all modules and 19 of 20 in control (commit
+8e4d9c4, one above the bar). The design passes pair_rate with only 60 cycles to spare, since each of
+its k-steps is a chunk of its own and pays nearly the whole allowance of 40 cycles.
 The issue-rate check rests on rates the specification states but does not hold as targets.
