@@ -121,7 +121,9 @@ module scutum_spgemm #(
     .core_flag             (core_flag)
   );
 
-  assign irq = irq_raw & fabric_rst_sync_n;
+  // The reset port itself drops irq, op_tready and res_tvalid as well, since the synchronizer's
+  // clear reaches them too late in the cycle in which a reset arrives
+  assign irq = irq_raw & fabric_rst_sync_n & fabric_rst_n;
 
   // Sequencer
   logic [LIMIT_BITS-1:0] band_limit;
@@ -265,7 +267,7 @@ module scutum_spgemm #(
     .error_code     (loader_error_code)
   );
 
-  assign op_tready = loader_ready & core_rst_sync_n;
+  assign op_tready = loader_ready & core_rst_sync_n & core_rst_n;
 
   // Operand banks, two sets of four A banks and two B banks
   logic [3:0]   a_rd_en;
@@ -469,6 +471,6 @@ module scutum_spgemm #(
     .res_tready       (res_tready)
   );
 
-  assign res_tvalid = packer_valid & core_rst_sync_n;
+  assign res_tvalid = packer_valid & core_rst_sync_n & core_rst_n;
 
 endmodule
