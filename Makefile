@@ -126,6 +126,9 @@ signoff:
 	grep -E '^SIGNOFF ' $(SIGNOFF_LOG) || echo "SIGNOFF: no verdict from the sign-off command"; \
 	[ -z "$$failed" ]
 
-# Small picture of the placed layout for the README
+# Small pictures of the placed and the routed layout for the README
 runs/layout_placed.png: $(PNR_DIR)/3_place.png
+	convert $< -resize 640x -colors 64 $@
+
+runs/layout_routed.png: $(PNR_DIR)/5_route.png
 	convert $< -resize 640x -colors 64 $@

@@ -127,7 +127,11 @@ $(VIEWS_DIR)/$(DESIGN)_fast.lib $(VIEWS_DIR)/$(DESIGN)_typical.lib: $(VIEWS_DIR)
 $(VIEWS_DIR)/$(DESIGN).gds: $(PNR_DIR)/6_final.gds
 	cp $< $@
 
-picture: $(PNR_DIR)/3_place.png
+picture: $(PNR_DIR)/3_place.png $(PNR_DIR)/5_route.png
+
+$(PNR_DIR)/5_route.png: $(PNR_DIR)/5_route.def $(FLOW_DESIGN)/picture.tcl
+	LAYOUT_DEF=$< LAYOUT_PNG=$@ LAYOUT_WIRES=1 $(LAYOUT_VIEWER) $(FLOW_DESIGN)/picture.tcl > $(PNR_DIR)/picture_route.log 2>&1 \
+		|| { tail -5 $(PNR_DIR)/picture_route.log; exit 1; }
 
 $(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.def $(FLOW_DESIGN)/picture.tcl
 	LAYOUT_DEF=$< LAYOUT_PNG=$@ $(LAYOUT_VIEWER) $(FLOW_DESIGN)/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \

@@ -10,10 +10,12 @@ foreach macro {fakeram7_256x32 fakeram_256x64} {
 }
 read_def $::env(LAYOUT_DEF)
 
-# Cells and macros only, no grid, wires or names; narrower pictures leave the cells out
+# Cells and macros, and the signal wires of a routed layout if asked; no grid or names. Narrower
+# pictures leave the cells out.
+set wires [expr {[info exists ::env(LAYOUT_WIRES)] && $::env(LAYOUT_WIRES)}]
 save_image -width 1400 \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
+  -display_option [list Nets/Signal [expr {$wires ? "true" : "false"}]] \
   -display_option {Misc/Instances/Names false} \
   $::env(LAYOUT_PNG)
