@@ -239,6 +239,10 @@ The core is a 4:3 rectangle at 58% utilization, counted as standard-cell area pl
 core area from the scan-inserted netlist. The macros alone take 12 x 351 + 24 x 702 = 21,067 um2. Data
 flows from west to east.
 
+The outline was fixed at RTL freeze and does not grow. The scan-inserted netlist then had 16,306 um2
+of standard cells, so the core needs at least 64,436 um2. With sides on whole rows and margins of
+2.16 um, the die is 299.16 x 224.37 um (67,122 um2) and the core 294.84 x 220.05 um (64,879 um2).
+
 .. code-block:: text
 
     north | OB OB OB OB OB OB |  [ME0]        [ME1]        [ME2]        |
@@ -264,7 +268,8 @@ M7 straps, and the die's grid on M8 and M9. Signals stay on M1 to M7. The die's 
 40 um pitch for each rail, each a 16 um pad over an M9 strap, and sign-off feeds each rail at points
 along the strap under each pad. The limit is 2.5% static drop on each rail. The estimate is about
 120 mW of macros and 55 mW of logic in 0.059 mm2, close to 3 W/mm2 on average and 4 W/mm2 over the
-engine rows, so the straps over the engine rows are at half the pitch used elsewhere.
+engine rows, so the straps over the engine rows are at half the pitch used elsewhere. The bumps are
+taken on each rail's M9 straps every 40 um, with the ground rows half a pitch from the supply rows.
 
 Timing budget
 -------------

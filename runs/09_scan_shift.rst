@@ -21,7 +21,7 @@ values ran out of every chain. Commit 0dada81 connects the SE pin of every ICG t
 in the floorplan stage, beside the scan flops' SE pins, and removes the ties left without loads. The
 functional mode holds scan_en at 0, as the ties did, so equivalence is unchanged.
 
-On the routed netlist of the frozen outline (commit e52e8de) every chain passes:
+On the routed netlists of the frozen outline (commits e52e8de and 9d0aba4) every chain passes:
 
 .. code-block:: text
 

@@ -1,8 +1,11 @@
 RTL freeze and the frozen outline
 =================================
 
-The RTL was frozen at commit 8f5dc5c (tag rtl-freeze), after the reset bypass change of run 08. Its
-scan-inserted netlist sets the outline, which commit c1946d7 fixes in the floorplan:
+The RTL is frozen at commit 9d0aba4 (tag rtl-freeze). Two changes came after run 07, each from a
+sign-off report: the reset bypass built from kept kit cells (8f5dc5c, run 08), and the reset ports
+gating op_tready, res_tvalid and irq themselves (9d0aba4, run 11). The scan-inserted netlist sets the
+outline, which commit c1946d7 fixes in the floorplan. The second change moved no area, so the outline
+stands:
 
 .. list-table::
    :header-rows: 1
@@ -10,7 +13,7 @@ scan-inserted netlist sets the outline, which commit c1946d7 fixes in the floorp
    * - Item
      - Value
    * - synthesized cells, flip-flops
-     - 87,804, 27,555 (SLVT 7.5%)
+     - 87,804 at 8f5dc5c, 27,555 flip-flops
    * - standard-cell area, scan flops in place
      - 16,306 um2
    * - macro area (12 x 351 + 24 x 702)
@@ -24,8 +27,7 @@ The die's sides are whole numbers of rows, so the core comes out just above the 
 for. The outline is 1.08 x 0.81 um larger than that of run 07, because the reset bypass added 39 um2
 of cells, which moved the die to the next step of the grid.
 
-The flow of commit e52e8de (the frozen outline, and the clock gates' test enables of run 09) took
-9 minutes 55 seconds to detailed routing on 8 threads:
+The flow of commit 9d0aba4 took 9 minutes 21 seconds to detailed routing on 8 threads:
 
 .. list-table:: Flow's timer, functional mode, ps
    :header-rows: 1
@@ -37,32 +39,33 @@ The flow of commit e52e8de (the frozen outline, and the clock gates' test enable
      - fabric_clk hold (FF)
      - other
    * - placement
-     - +21.9
-     - +172.0
+     - +26.8
+     - +225.6
      - not timed
      - not timed
      - 58.9% utilization
    * - clock tree
-     - +20.0
-     - +175.4
+     - +11.8
+     - +171.6
      - +10.0
-     - +11.0
-     - insertion 356.6 to 370.8 at registers
+     - +10.7
+     - insertion 384.4 to 397.8 at registers
    * - global route
-     - +22.0
-     - +186.1
-     - +9.3
-     - +10.8
-     - 8 tracks of horizontal overflow
+     - +19.9
+     - +192.7
+     - +5.8
+     - +14.4
+     - 3 tracks of horizontal overflow
    * - detailed route
-     - +21.6
-     - +179.6
-     - +8.7
-     - +7.9
+     - +19.7
+     - +198.1
+     - +4.3
+     - +8.6
      - 0 router violations, 0 antenna nets
 
-The routed design has 100,246 standard cells (LVT 18.4%, RVT 74.6%, SLVT 7.0%) and 39,106 um2 of cells
-and macros, 60.3% of the core. The clock tree reaches the core_clk registers from 356.6 to 370.8 ps and
-the memories from 361.9 to 371.4 ps; the slowest clock edge at a pin is 60.4 ps at the flow's corner.
-Global routing overflow fell from 20 to 8 tracks, all horizontal, and detailed routing cleared it.
-The routed-layout gate (check_route), the Vt check and the scan shift simulation pass on this layout.
+The routed design has 39,193 um2 of cells and macros, 60.4% of the core, with LVT 18.2%, RVT 70.3%
+and SLVT 11.4% of the cells. The clock tree reaches the core_clk registers from 384.4 to 397.8 ps and
+the memories from 384.6 to 399.0 ps; the slowest clock edge at a pin is 48.4 ps at the flow's corner.
+Global routing overflow fell from 20 tracks (run 07) to 3, all horizontal, and detailed routing cleared
+it. The layout of commit e52e8de, between the two RTL changes, routed with +21.6 ps of setup and +7.9 ps
+of hold at FF, 7.0% SLVT; the extra gates on the three ports moved repair enough to change both.
