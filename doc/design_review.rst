@@ -92,13 +92,13 @@ from a later reading of the plan and the requirements.
        (273 mW against 120 mW).
      - serious
      - Run-time Liberty copies without power tables, named in sign-off's macro entries.
-     - sign-off power report, macro power 120 mW (first full pass)
+     - sign-off power report, macro power 120 mW: 120.6 mW at 9d0aba4 (runs/11_whole_signoff.rst)
    * - R14
      - One feed point per bump gave about 3.1% drop on average and 5% over the engines.
      - serious
      - Feed points along the M9 strap under each 16 um pad, wider engine tiles, denser straps over the
        engine rows.
-     - sign-off ir check on the first routed layout
+     - sign-off ir check on the routed layout: 0.94% on the worst rail at 9d0aba4 (runs/11)
    * - R15
      - The cell setting allows 240,000 synthesized cells against the planned 80,000.
      - serious
@@ -113,7 +113,7 @@ from a later reading of the plan and the requirements.
      - A base near the 35% SLVT cap leaves the ECO nothing to swap.
      - minor
      - The base stays at or under about 25% SLVT.
-     - Vt-mix check on the base revision
+     - Vt-mix check on the base revision (make check-vt): 11.4% SLVT routed at 9d0aba4
    * - R18
      - Stated drain and issue rates were optimistic.
      - minor

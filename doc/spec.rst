@@ -241,7 +241,7 @@ flows from west to east.
 
 The outline was fixed at RTL freeze and does not grow. The scan-inserted netlist then had 16,306 um2
 of standard cells, so the core needs at least 64,436 um2. With sides on whole rows and margins of
-2.16 um, the die is 299.16 x 224.37 um (67,122 um2) and the core 294.84 x 220.05 um (64,879 um2).
+2.16 um, the die is 299.16 x 224.37 um (67,122.5 um2) and the core 294.84 x 220.05 um (64,879 um2).
 
 .. code-block:: text
 

@@ -21,7 +21,7 @@ stands:
    * - core at 58%
      - 294.84 x 220.05 um (64,879 um2, 57.6% used by the netlist)
    * - die, 4:3, 2.16 um margins
-     - 299.16 x 224.37 um, die_area_um2 67,122
+     - 299.16 x 224.37 um, die_area_um2 67,122.5
 
 The die's sides are whole numbers of rows, so the core comes out just above the area that 58% asks
 for. The outline is 1.08 x 0.81 um larger than that of run 07, because the reset bypass added 39 um2

@@ -71,3 +71,39 @@ cells plus macros.
      - 20 tracks at global route
      - 0
      - 38,280 placed (17,213 cells, 21,067 macros)
+   * - 08 first whole sign-off, stopped
+     - 4b6c224
+     - sign-off (12 checks)
+     - not timed
+     -
+     -
+     -
+     -
+     - as run 07
+   * - 10 frozen outline, RTL freeze
+     - 9d0aba4
+     - detailed route
+     - +19.7
+     - 0
+     - +4.3
+     - 3 tracks at global route
+     - 0
+     - 39,193 routed (18,126 cells, 21,067 macros)
+   * - 11 whole sign-off
+     - e52e8de
+     - sign-off, FAIL (exceptions)
+     - +24.7 (sign-off)
+     - 0
+     - +7.8 (sign-off)
+     - 8 tracks at global route
+     - 0
+     - 38,783 (17,716 cells)
+   * - 11 whole sign-off
+     - 9d0aba4
+     - sign-off, PASS
+     - +18.7 (sign-off)
+     - 0
+     - +2.8 (sign-off)
+     - 3 tracks at global route
+     - 0
+     - 38,869 (17,802 cells)
