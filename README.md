@@ -84,8 +84,8 @@ signoff/scutum_spgemm.toml` is a sign-off.
 | `constraints/` | the SDC of each mode |
 | `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
 | `scripts/` | the GDS merge, the routed-layout gate, the Vt, floorplan and scan checks, the feed points |
-| `signoff/` | the sign-off configuration, the locked limits and the pending list |
-| `runs/` | the runs table, a record of each run that decided something, and the layout picture |
+| `signoff/` | the sign-off configuration, the locked limits and the supply feed points; a pending list when an item is open (none is now) |
+| `runs/` | the runs table, a record of each run that decided something, runs/signoff.csv, and the layout pictures |
 | `tools/` | everything that names a specific tool |
 
 ## Open items
