@@ -12,6 +12,10 @@ read_liberty {*}$::env(SYNTH_MACRO_LIBS)
 # The weak xp and x1p cells stay out, as in the kit's own flow, since their pins crowd the routing at our utilization.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
 set_dont_use {SDF* DHL* DLL* DFFL*}
+# The RVT XOR2 and XNOR2 cells have two more arcs in the kit's FF Liberty (a later release) than at SS
+# and TT, so the timer cannot link them across corners and leaves hold through them untimed at FF.
+# Their LVT and SLVT flavours agree at every corner.
+set_dont_use {XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
 # DFFHQx4 has no scan twin, and every flop is swapped for SDFHx1 after the floorplan.
 set_dont_use {DFFHQx4*}
 # Flops stay on the base flavour, as the scan flops that replace them do.
