@@ -5,7 +5,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name Core -power VDD -ground VSS
 
-define_pdn_grid -name core -pins {M9}
+define_pdn_grid -name core -pins {M8 M9}
 
 # Rails, doubled on M2 for the via stack
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins

@@ -38,3 +38,8 @@ set modes [list func $sdc_func shift $sdc_shift]
 
 # The weak xp and x1p cells stay out, as in synthesis
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+# The kit's FF RVT Liberty of the simple cells is a later release than its SS and TT files, and its
+# XOR2 and XNOR2 cells have two more arcs there (a non-unate arc from each input). The timer cannot
+# link those arcs across the corners and passes them by, so hold through them is not timed at FF.
+# Repair steps keep them out, as synthesis does; the LVT and SLVT flavours agree at every corner.
+set_dont_use {XOR2x1_ASAP7_75t_R XOR2x2_ASAP7_75t_R XNOR2x1_ASAP7_75t_R XNOR2x2_ASAP7_75t_R}
