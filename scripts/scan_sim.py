@@ -289,22 +289,30 @@ def trace_command(arguments):
     print(f"Scan trace: {len(chains)} chains, {len(on_chains)} flops, written to {arguments.out}")
 
 
-# Faults for the testbench to find: two neighbouring stages swapped, or a stage fed a constant
+# Faults for the testbench to find: two stages of a chain swapped, or a stage fed a constant
 def mutate_command(arguments):
     netlist = read_netlist(arguments.netlist, arguments.models)
     try:
-        chains = {chain: netlist.trace(chain)[0] for chain, _ in arguments.swap + arguments.cut}
+        chains = {fault[0]: netlist.trace(fault[0])[0] for fault in arguments.swap + arguments.cut}
     except TraceError as error:
         sys.exit(f"the netlist does not trace: {error}")
     edits = []
-    for chain, stage in arguments.swap:
-        stages = chains[chain]
-        if not 0 <= stage < len(stages) - 2:
-            sys.exit(f"chain {chain} has no stages {stage} to {stage + 2}")
-        first, second, after = (stages[index][0] for index in (stage, stage + 1, stage + 2))
-        feeds = {name: netlist.pin(name, "SI") for name in (first, second, after)}
-        edits += [(first, feeds[after]), (second, feeds[first]), (after, feeds[second])]
-        print(f"Scan fault: chain {chain} stages {stage} and {stage + 1} swapped ({plain(first)}, {plain(second)})")
+    for chain, first, second in arguments.swap:
+        stages = [name for name, _inversion in chains[chain]]
+        if not 0 <= first < second < len(stages) - 1:
+            sys.exit(f"chain {chain} cannot swap stages {first} and {second} of {len(stages)}")
+
+        # Each stage from the first to the one behind the second takes the net that fed the stage behind
+        # its new predecessor
+        feeds = [netlist.pin(name, "SI") for name in stages]
+        order = list(range(len(stages)))
+        order[first], order[second] = second, first
+        for position in range(first, second + 2):
+            net = feeds[order[position - 1] + 1] if position else feeds[0]
+            if net != feeds[order[position]]:
+                edits.append((stages[order[position]], net))
+        print(f"Scan fault: chain {chain} stages {first} and {second} swapped "
+              f"({plain(stages[first])}, {plain(stages[second])})")
     for chain, stage in arguments.cut:
         stages = chains[chain]
         if not 0 <= stage < len(stages):
@@ -312,6 +320,8 @@ def mutate_command(arguments):
         edits.append((stages[stage][0], "1'b0"))
         print(f"Scan fault: chain {chain} cut in front of stage {stage} ({plain(stages[stage][0])})")
 
+    if len({name for name, _net in edits}) < len(edits):
+        sys.exit("the faults touch one stage twice")
     text = netlist.text
     for name, net in sorted(edits, key=lambda edit: -netlist.instances[edit[0]][2][0]):
         start, end = netlist.instances[name][2]
@@ -325,6 +335,13 @@ def mutate_command(arguments):
 def chain_stage(value):
     chain, stage = value.split(":")
     return int(chain), int(stage)
+
+
+def chain_stages(value):
+    chain, first, *second = (int(field) for field in value.split(":"))
+    if len(second) > 1:
+        raise ValueError(value)
+    return chain, first, second[0] if second else first + 1
 
 
 def main():
@@ -342,7 +359,8 @@ def main():
     mutate = commands.add_parser("mutate", help="write a copy of the netlist with scan faults")
     mutate.add_argument("netlist")
     mutate.add_argument("--models", required=True)
-    mutate.add_argument("--swap", type=chain_stage, action="append", default=[], metavar="CHAIN:STAGE")
+    mutate.add_argument("--swap", type=chain_stages, action="append", default=[], metavar="CHAIN:FIRST[:SECOND]",
+                        help="swap two stages, by default neighbours")
     mutate.add_argument("--cut", type=chain_stage, action="append", default=[], metavar="CHAIN:STAGE")
     mutate.add_argument("-o", "--out", required=True)
     mutate.set_defaults(run=mutate_command)
