@@ -96,13 +96,20 @@ power-sources: $(PNR_DIR)/5_route.def scripts/power_sources.py
 	python3 scripts/power_sources.py $< -o signoff/$(DESIGN).bumps.toml
 
 # Hand-off views: a timing model at each corner, each in a session of its own, and the abstract,
-# parasitics, constraints, netlist and layout, which hold at every corner
-.PHONY: views
+# parasitics, constraints, netlist and layout, which hold at every corner. Another revision's views
+# come from its own routed folder and period, for example
+#   make views VIEWS_FROM=build/eco1 VIEWS_DIR=build/views_eco VIEWS_PERIOD=625
+# PNR_DIR and CORE_PERIOD stay the base's there: they drive the base's stages, and overriding them
+# would rebuild the base into that folder and synthesize it again at the new period.
+.PHONY: views check-views-fails
+VIEWS_FROM ?= $(PNR_DIR)
 VIEWS_DIR ?= build/views
+VIEWS_PERIOD ?= $(CORE_PERIOD)
 VIEWS_CORNERS := slow fast typical
-VIEWS_ENV = PNR_BUILD=$(PNR_DIR) VIEWS_DIR=$(VIEWS_DIR) SDC_FUNC=$(FUNC_SDC)
+VIEWS_ENV = PNR_BUILD=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS_DIR) SDC_FUNC=$(FUNC_SDC) CORE_PERIOD=$(VIEWS_PERIOD)
 VIEWS_COMMON := $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .spef .sdc .v)
-VIEWS_INPUTS = $(PNR_DIR)/route.sha $(FUNC_SDC) $(MACRO_LIBS) $(FLOW_LIB) $(FLOW_DESIGN)/views.tcl \
+VIEWS_LAYOUT := $(VIEWS_FROM)/5_route.odb $(VIEWS_FROM)/5_route.def
+VIEWS_INPUTS = $(VIEWS_LAYOUT) $(FUNC_SDC) $(MACRO_LIBS) $(FLOW_LIB) $(FLOW_DESIGN)/views.tcl scripts/check_views.tcl \
 	$(SLOW_LIBS) $(FAST_LIBS) $(TYPICAL_LIBS)
 
 define views_session
@@ -113,8 +120,8 @@ endef
 
 views: $(VIEWS_CORNERS:%=$(VIEWS_DIR)/$(DESIGN)_%.lib) $(VIEWS_COMMON) $(VIEWS_DIR)/$(DESIGN).gds
 
-$(VIEWS_DIR)/views.sha: FORCE $(PNR_DIR)/5_route.odb $(MACRO_LIBS)
-	$(call stamp,$(VIEWS_INPUTS),$(PNR))
+$(VIEWS_DIR)/views.sha: FORCE $(VIEWS_LAYOUT) $(MACRO_LIBS)
+	$(call stamp,$(VIEWS_INPUTS),$(PNR) period=$(VIEWS_PERIOD))
 
 # The slow session extracts the parasitics that the other corners read
 $(VIEWS_DIR)/$(DESIGN)_slow.lib $(VIEWS_COMMON) &: $(VIEWS_DIR)/views.sha
@@ -124,8 +131,23 @@ $(VIEWS_DIR)/$(DESIGN)_fast.lib $(VIEWS_DIR)/$(DESIGN)_typical.lib: $(VIEWS_DIR)
 		$(VIEWS_DIR)/views.sha $(VIEWS_DIR)/$(DESIGN).spef
 	$(call views_session,$*,0)
 
-$(VIEWS_DIR)/$(DESIGN).gds: $(PNR_DIR)/6_final.gds
+$(VIEWS_DIR)/$(DESIGN).gds: $(VIEWS_FROM)/6_final.gds
 	cp $< $@
+
+# The views' own check must fail on an abstract whose supply pins are not the layout's, and on a
+# timing model without the reset arcs
+check-views-fails:
+	@mkdir -p $(VIEWS_DIR)
+	@for check in "pins tests/cases/views_bad/abstract.lef tests/cases/views_bad/layout.def M8 M9" \
+		"arcs tests/cases/views_bad/model.lib core_rst_n:op_tready core_rst_n:res_tvalid fabric_rst_n:irq"; do \
+		tclsh scripts/check_views.tcl $$check > $(VIEWS_DIR)/check_views_bad.log 2>&1; \
+		cat $(VIEWS_DIR)/check_views_bad.log; \
+		if grep -q '^check_views: [1-9]' $(VIEWS_DIR)/check_views_bad.log; then \
+			echo "check_views failed the bad $${check%% *} case, as it must"; \
+		else \
+			echo "check_views did not fail the bad $${check%% *} case"; exit 1; \
+		fi; \
+	done
 
 picture: $(PNR_DIR)/3_place.png $(PNR_DIR)/5_route.png
 
@@ -158,13 +180,15 @@ check-floorplan-fails:
 # Routed layout: macros, supplies, unrouted nets, and router markers and slack that signoff/pending
 # doesn't list. The second target must see the check fail on a small layout that breaks each of them.
 .PHONY: check-route check-route-fails check-vt check-vt-fails
-ROUTE_CHECK_LOG ?= $(PNR_DIR)/check_route.log
+ROUTE_CHECK_DIR ?= $(PNR_DIR)
+ROUTE_CHECK_PERIOD ?= $(CORE_PERIOD)
+ROUTE_CHECK_LOG ?= $(ROUTE_CHECK_DIR)/check_route.log
 ROUTE_CHECK_LINES := grep -E '^(PASS|FAIL|     |check_route)'
 
 # A run that stops before its summary line has not judged everything, so it fails here, and it does not
 # count as the failure that the second target looks for.
-check-route: $(PNR_DIR)/5_route.def $(MACRO_LIBS)
-	@ROUTE_DIR=$(PNR_DIR) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) $(PNR) scripts/check_route.tcl \
+check-route: $(ROUTE_CHECK_DIR)/5_route.def $(MACRO_LIBS)
+	@ROUTE_DIR=$(ROUTE_CHECK_DIR) CORE_PERIOD=$(ROUTE_CHECK_PERIOD) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) $(PNR) scripts/check_route.tcl \
 		> $(ROUTE_CHECK_LOG) 2>&1; status=$$?; $(ROUTE_CHECK_LINES) $(ROUTE_CHECK_LOG); \
 	grep -q '^check_route: ' $(ROUTE_CHECK_LOG) || { tail -5 $(ROUTE_CHECK_LOG); status=1; }; exit $$status
 
@@ -181,8 +205,10 @@ check-route-fails: $(MACRO_LIBS)
 
 # SLVT share of the routed netlist against the cap and the base revision's aim, and the same check
 # seen to fail on netlists over each
-check-vt: $(PNR_DIR)/5_route.v
-	tclsh scripts/check_vt.tcl $(PNR_DIR)/5_route.v
+VT_CHECK_NETLIST ?= $(PNR_DIR)/5_route.v
+
+check-vt: $(VT_CHECK_NETLIST)
+	tclsh scripts/check_vt.tcl $(VT_CHECK_NETLIST)
 
 check-vt-fails:
 	@mkdir -p $(PNR_DIR)

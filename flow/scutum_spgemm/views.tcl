@@ -14,29 +14,32 @@ foreach lib [glob $flow_dir/lib/*.tcl] {
   source $lib
 }
 
+# Our own check of the views. A view that fails it is removed and the session stops, so that make
+# redoes the view and no bad one is handed over.
+proc check_views {args} {
+  set script [file join [file dirname $::flow_dir] scripts check_views.tcl]
+  set failed [catch {exec tclsh $script {*}$args 2>@1} report]
+  foreach line [split $report \n] {
+    if {$line ne "" && $line ne "child process exited abnormally"} {
+      puts "Views: $line"
+    }
+  }
+  if {$failed} {
+    file delete [lindex $args 1]
+    exit 1
+  }
+}
+
 read_db $build_dir/5_route.odb
 
 # Abstract and netlist
-# They are written ahead of extraction, which drops the router's patches from the design. The M8
-# straps join the M9 ones as supply pins, in this session's design only, so that a top can join its
-# grid on either layer.
+# They are written ahead of extraction, which drops the router's patches from the design. The
+# abstract's supply pins must be those of the routed DEF, on M8 and M9, because a top joins its grid
+# on either layer.
 if {$common} {
-  set block [ord::get_db_block]
-  set m8 [[ord::get_db_tech] findLayer M8]
-  foreach name {VDD VSS} {
-    set net [$block findNet $name]
-    set bpin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
-    foreach swire [$net getSWires] {
-      foreach wire [$swire getWires] {
-        if {![$wire isVia] && [$wire getTechLayer] eq $m8} {
-          odb::dbBox_create $bpin $m8 [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]
-        }
-      }
-    }
-    $bpin setPlacementStatus FIRM
-  }
   write_abstract_lef -edge_detail 2 $views_dir/$design.lef
   write_verilog -remove_cells {TAPCELL* FILLER*} $views_dir/$design.v
+  check_views pins $views_dir/$design.lef $build_dir/5_route.def M8 M9
 }
 
 # One corner's Liberty: with several corners loaded, every model gets the slow clock-to-output
@@ -72,6 +75,23 @@ foreach side {max min} {
   }
 }
 
+# Reset bounds
+# The model writer leaves out exceptions with -to, so the model has no bound from a reset to op_tready,
+# res_tvalid or irq. It keeps their arcs, without the OCV derate, and a top times them against bounds
+# of its own. We print each delay as the block's timer sees it, and check the model's arcs below.
+set reset_arcs {core_rst_n:op_tready core_rst_n:res_tvalid fabric_rst_n:irq}
+foreach arc $reset_arcs {
+  lassign [split $arc :] from to
+  set path [find_timing_paths -from [get_ports $from] -to [get_ports $to] -path_delay max -scene func_$corner]
+  if {[llength $path] != 1} {
+    puts "Views: no timed path from $from to $to"
+    exit 1
+  }
+  set arrival [get_property $path arrival]
+  puts [format "Views: reset arc %s %s to %s %.1f ps, required %.1f ps" $corner $from $to $arrival \
+    [expr {$arrival + [get_property $path slack]}]]
+}
+
 # Timing model
 set model $views_dir/${design}_$corner.lib
 write_timing_model -scene func_$corner -library_name ${design}_$corner -cell_name $design $model
@@ -93,6 +113,7 @@ set file [open $model w]
 puts -nonewline $file $text
 close $file
 puts "Views: $corner model at $voltage V and $temperature C"
+check_views arcs $model {*}$reset_arcs
 
 # Constraints as read
 if {$common} {
