@@ -88,13 +88,16 @@ FORCE:
 # Testbench and four-state simulation
 include tb/tb.mk
 
+# Timing ECO rounds at 625 ps on the routed base
+include flow/eco.mk
+
 # Checks of every landing (the README's test command)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
 
 .PHONY: check check-model check-function
 check: check-model check-function xprop place check-floorplan check-floorplan-fails eq early check-route \
-	check-route-fails check-vt check-vt-fails check-scan check-scan-fails
+	check-route-fails check-vt check-vt-fails check-scan check-scan-fails check-views-fails check-frozen-fails
 
 check-model:
 	python3 -m pytest tests/model -q
@@ -107,7 +110,7 @@ check-function:
 # project's own checks. Each of them runs even when one before it fails; the failures are listed at
 # the end. A verdict of SIGNOFF OPEN exits 0, so its line is printed last.
 SIGNOFF_CHECKS := check-model xprop check-floorplan check-floorplan-fails eq check-scan check-scan-fails \
-	check-route check-route-fails check-vt check-vt-fails
+	check-route check-route-fails check-vt check-vt-fails check-views-fails
 SIGNOFF_LOG := build/signoff/$(DESIGN).log
 
 .PHONY: signoff
