@@ -94,6 +94,8 @@ include flow/eco.mk
 # Checks of every landing (the README's test command)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 SIGNOFF_JOBS ?= 8
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 
 .PHONY: check check-model check-function
 check: check-model check-function xprop place check-floorplan check-floorplan-fails eq early check-route \
@@ -118,7 +120,7 @@ signoff:
 	$(MAKE) gds views
 	@mkdir -p $(dir $(SIGNOFF_LOG))
 	@rm -f $(SIGNOFF_LOG).status
-	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 | tee $(SIGNOFF_LOG)
+	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 | tee $(SIGNOFF_LOG)
 	@failed=""; \
 	[ "$$(cat $(SIGNOFF_LOG).status 2> /dev/null)" = 0 ] || failed=" signoff"; \
 	for check in $(SIGNOFF_CHECKS); do \
