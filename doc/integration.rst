@@ -12,6 +12,14 @@ asynchronous, and the block synchronizes every crossing itself. The operand sour
 writer must share core_rst_n with the block, so that a core reset abandons a job on all three at once
 and neither side holds a beat of it afterwards. Each reset must last at least two cycles of its clock.
 
+Each reset also reaches outputs through logic alone: core_rst_n gates op_tready and res_tvalid, and
+fabric_rst_n gates irq, so that no transfer completes on the edge at which the reset arrives. The block
+bounds each path to the cycle in which the reset falls, less the port's output delay (326 ps from
+core_rst_n to op_tready at 652 ps). The timing models carry the three paths as combinational arcs,
+without the OCV derate, but Liberty cannot carry their bound, so the top must give each path a
+set_max_delay of its own, from the reset's source through the block to the register that samples the
+output.
+
 Ports
 -----
 
@@ -24,7 +32,8 @@ outputs required 625 ps into the fabric cycle. Each port is timed with a BUFx4_A
 Power
 -----
 
-The block's grid ends on M7, and the die's grid runs on M8 and M9 over it. The block's static IR-drop
+The block's grid has VDD and VSS pins on its M8 and M9 straps, which the abstract gives as they are
+in the layout, and the die's grid joins them on either layer. The block's static IR-drop
 limit of 2.5% per rail assumes the die's bumps on a 40 um pitch for each rail, each a 16 um pad over an
 M9 strap. Because the die's and the block's drops add, the die's own share of the supply budget must
 be set with the block's measured figure in mind.

@@ -41,6 +41,21 @@ foreach scene [scene_names] {
 }
 close $failing
 
+# Port paths apart, and the endpoints that meet by less than 10 ps
+foreach scene [scene_names] {
+  foreach side {max min} {
+    set figures {}
+    foreach {kind option} [list inputs [list -from [all_inputs]] outputs [list -to [all_outputs]]] {
+      set paths [find_timing_paths -scenes $scene -path_delay $side {*}$option -group_path_count 1]
+      lappend figures $kind [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+    }
+    set near [find_timing_paths -scenes $scene -path_delay $side -slack_max 10 -unique_paths_to_endpoint \
+      -group_path_count 100000 -endpoint_path_count 1]
+    puts [format "ECO timing: %s %s worst from inputs %s ps, to outputs %s ps, %d endpoints under 10 ps" $scene \
+      [dict get {max setup min hold} $side] {*}[dict values $figures] [llength $near]]
+  }
+}
+
 # Worst slack of each clock, failing or not
 foreach side {max min} {
   foreach {scene clock slack} [clock_slacks $side] {
