@@ -108,28 +108,46 @@ check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff/function
 
-# Sign-off of the whole design: every stage to GDS and the views, the sign-off command, then the
-# project's own checks. Each of them runs even when one before it fails; the failures are listed at
-# the end. A verdict of SIGNOFF OPEN exits 0, so its line is printed last.
+# Sign-off of both revisions, the base and then the ECO revision: every stage to GDS and the views,
+# the sign-off command, then the project's own checks. Each of them runs even when one before it fails;
+# the failures are listed at the end. A verdict of SIGNOFF OPEN exits 0, so its line is printed last.
 SIGNOFF_CHECKS := check-model xprop check-floorplan check-floorplan-fails eq check-scan check-scan-fails \
 	check-route check-route-fails check-vt check-vt-fails check-views-fails
 SIGNOFF_LOG := build/signoff/$(DESIGN).log
+ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+ECO_SIGNOFF_CHECKS := eco-eq $(ECO_CHECKS)
+ECO_SIGNOFF_LOG := build/signoff/$(DESIGN)_eco.log
 
-.PHONY: signoff
+# Arguments: the configuration, the goals that build what it judges, our own checks, the log
+define signoff_revision
+$(MAKE) --no-print-directory $(2)
+@mkdir -p $(dir $(4))
+@rm -f $(4).status
+{ signoff run $(1) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(4).status; } 2>&1 | tee $(4)
+@failed=""; \
+[ "$$(cat $(4).status 2> /dev/null)" = 0 ] || failed=" signoff"; \
+for check in $(3); do \
+	echo "make $$check"; \
+	$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+done; \
+if [ -n "$$failed" ]; then echo "make $@: failed:$$failed"; else echo "make $@: every check passed"; fi; \
+grep -E '^SIGNOFF ' $(4) || echo "SIGNOFF: no verdict from the sign-off command"; \
+[ -z "$$failed" ]
+endef
+
+.PHONY: signoff signoff-base signoff-eco
 signoff:
-	$(MAKE) gds views
-	@mkdir -p $(dir $(SIGNOFF_LOG))
-	@rm -f $(SIGNOFF_LOG).status
-	{ signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); echo $$? > $(SIGNOFF_LOG).status; } 2>&1 | tee $(SIGNOFF_LOG)
 	@failed=""; \
-	[ "$$(cat $(SIGNOFF_LOG).status 2> /dev/null)" = 0 ] || failed=" signoff"; \
-	for check in $(SIGNOFF_CHECKS); do \
-		echo "make $$check"; \
-		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; else echo "make signoff: every check passed"; fi; \
-	grep -E '^SIGNOFF ' $(SIGNOFF_LOG) || echo "SIGNOFF: no verdict from the sign-off command"; \
-	[ -z "$$failed" ]
+	$(MAKE) --no-print-directory signoff-base || failed=" base"; \
+	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
+	grep -hE '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: both revisions passed"
+
+signoff-base:
+	$(call signoff_revision,$(SIGNOFF_CONFIG),gds views,$(SIGNOFF_CHECKS),$(SIGNOFF_LOG))
+
+signoff-eco:
+	$(call signoff_revision,$(ECO_SIGNOFF_CONFIG),eco eco-gds eco-views,$(ECO_SIGNOFF_CHECKS),$(ECO_SIGNOFF_LOG))
 
 # Small pictures of the placed and the routed layout for the README
 runs/layout_placed.png: $(PNR_DIR)/3_place.png

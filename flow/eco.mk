@@ -71,9 +71,18 @@ eco-views: $(ECO_DIR)/5_route.def $(ECO_DIR)/6_final.gds
 
 # The project's own checks on the last round: routed layout, SLVT share, scan chains, and the grid
 # and macros against the base
-eco-checks: check-frozen
+.PHONY: eco-check-route eco-check-vt eco-check-scan
+ECO_CHECKS := check-frozen check-frozen-fails eco-check-route eco-check-vt eco-check-scan
+
+eco-checks: $(ECO_CHECKS)
+
+eco-check-route:
 	$(MAKE) --no-print-directory check-route ROUTE_CHECK_DIR=$(ECO_DIR) ROUTE_CHECK_PERIOD=$(ECO_PERIOD)
+
+eco-check-vt:
 	$(MAKE) --no-print-directory check-vt VT_CHECK_NETLIST=$(ECO_DIR)/5_route.v
+
+eco-check-scan:
 	$(MAKE) --no-print-directory check-scan SCAN_NETLIST=$(ECO_DIR)/5_route.v SCAN_DIR=$(ECO_DIR)/scan
 
 # Supply grid, supply pins and macros of the last round against the base. The second target must
