@@ -77,7 +77,8 @@ ECO_CHECKS := check-frozen check-frozen-fails eco-check-route eco-check-vt eco-c
 eco-checks: $(ECO_CHECKS)
 
 eco-check-route:
-	$(MAKE) --no-print-directory check-route ROUTE_CHECK_DIR=$(ECO_DIR) ROUTE_CHECK_PERIOD=$(ECO_PERIOD)
+	$(MAKE) --no-print-directory check-route ROUTE_CHECK_DIR=$(ECO_DIR) ROUTE_CHECK_PERIOD=$(ECO_PERIOD) \
+		ROUTE_CHECK_STAGE_LOG=$(ECO_DIR)/eco.log
 
 eco-check-vt:
 	$(MAKE) --no-print-directory check-vt VT_CHECK_NETLIST=$(ECO_DIR)/5_route.v

@@ -182,13 +182,14 @@ check-floorplan-fails:
 .PHONY: check-route check-route-fails check-vt check-vt-fails
 ROUTE_CHECK_DIR ?= $(PNR_DIR)
 ROUTE_CHECK_PERIOD ?= $(CORE_PERIOD)
+ROUTE_CHECK_STAGE_LOG ?= $(ROUTE_CHECK_DIR)/route.log
 ROUTE_CHECK_LOG ?= $(ROUTE_CHECK_DIR)/check_route.log
 ROUTE_CHECK_LINES := grep -E '^(PASS|FAIL|     |check_route)'
 
 # A run that stops before its summary line has not judged everything, so it fails here, and it does not
 # count as the failure that the second target looks for.
 check-route: $(ROUTE_CHECK_DIR)/5_route.def $(MACRO_LIBS)
-	@ROUTE_DIR=$(ROUTE_CHECK_DIR) CORE_PERIOD=$(ROUTE_CHECK_PERIOD) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) $(PNR) scripts/check_route.tcl \
+	@ROUTE_DIR=$(ROUTE_CHECK_DIR) ROUTE_LOG=$(ROUTE_CHECK_STAGE_LOG) CORE_PERIOD=$(ROUTE_CHECK_PERIOD) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) $(PNR) scripts/check_route.tcl \
 		> $(ROUTE_CHECK_LOG) 2>&1; status=$$?; $(ROUTE_CHECK_LINES) $(ROUTE_CHECK_LOG); \
 	grep -q '^check_route: ' $(ROUTE_CHECK_LOG) || { tail -5 $(ROUTE_CHECK_LOG); status=1; }; exit $$status
 

@@ -34,7 +34,7 @@ set inputs [dict create \
   layout $route_dir/5_route.def \
   parasitics $route_dir/5_route.spef \
   router_report $route_dir/5_route.drc.rpt \
-  route_log $route_dir/route.log \
+  route_log [expr {[info exists ::env(ROUTE_LOG)] ? $::env(ROUTE_LOG) : "$route_dir/route.log"}] \
   func_sdc $::env(SDC_FUNC) \
   shift_sdc $::env(SDC_SHIFT)]
 foreach macro $macro_masters {
@@ -276,7 +276,7 @@ if {$rule ne ""} {
 set logged ""
 set channel [open [dict get $inputs route_log]]
 foreach line [split [read $channel] \n] {
-  regexp {^Route: (\d+) violations of the router's rules} $line -> logged
+  regexp {^(?:Route|ECO): (\d+) violations of the router's rules} $line -> logged
 }
 close $channel
 set report_ok [expr {[llength $unread] == 0 && $logged ne "" && $logged == $marker_count}]
