@@ -72,8 +72,13 @@ set reset_sync [synchronizer_cells u_core_reset_sync core_rst_n]
 move_cells $reset_sync [expr {($operand_east + $engine_west) / 2}] [expr {$south_engine_top + 1.0}]
 puts "Reset synchronizer: [llength $reset_sync] cells at the head of the spine"
 
-# A buffer at every port that switches, beside its pin; the stitched scan outputs get theirs too
+# A buffer at every port that switches, beside its pin; the stitched scan outputs get theirs too. The
+# reset ports feed the kept bypass cells directly, and a kept load leaves a port unbuffered, so the
+# bypass is let go for this step alone.
+set reset_bypass [get_cells {u_core_reset_sync.u_* u_fabric_reset_sync.u_*}]
+unset_dont_touch $reset_bypass
 buffer_ports
+set_dont_touch $reset_bypass
 
 # Global placement leaves some cells over the macros, which legalisation moves by up to 60 um. We
 # legalise before repair, so that repair times the cells where they will stay.
