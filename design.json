@@ -79,7 +79,8 @@
       "+test=core_reset",
       "+test=start_reset",
       "+test=fabric_reset",
-      "+test=workload"
+      "+test=workload",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/spec.rst",

@@ -315,6 +315,10 @@ fabric_rst_n is discarded. ahb_hreadyout stays low in a data phase until the fab
 released internally, so a transfer that the master starts in the first cycle after fabric_rst_n rises
 is completed after a short wait, never lost.
 
+With test_mode = 1 the resets bypass their synchronizers, so each domain leaves reset as its port is
+released. ahb_hreadyout is then high from the release of fabric_rst_n on, and a transfer started in
+the first cycle after it completes without a wait state.
+
 Requests that meet
 ------------------
 

@@ -536,6 +536,32 @@ def case_issue_rate():
     return jobs
 
 
+# Band counts of one record alone in the chunk test
+
+def case_band_counts():
+    """One k-step fills two bands to exactly 512 and the other 14 of its set hold only A entries there
+    (31 a band), so a band count with any of bits 0 to 4 of another record added gives error 4."""
+    rng = random.Random(11)
+    values = lambda index: random_value(rng)
+    jobs = []
+    empty = kstep([], [])
+    for lead in (0, 15):
+        for full_first in (False, True):
+            for bands in ((0, 1), (2, 3), (4, 5)):
+                full_rows = [row for band in bands for row in band_rows(band)[0:64:2]]
+                other_rows = [row for band in bands for row in band_rows(band)[1:63:2]]
+                full = kstep(full_rows, range(5, 5 + 16 * 7, 7), values, values)
+                others = [kstep(other_rows, [], values) for _ in range(14)]
+                ksteps = [empty] * lead + ([full] + others if full_first else others + [full])
+                position = lead if full_first else lead + 14
+                description = (
+                    f"set {lead // 15}: bands {bands[0]} and {bands[1]} filled to 512 by k-step {position}, "
+                    "the other 14 k-steps of the set with 31 A entries in each and no B entry"
+                )
+                jobs.append(ksteps_job(description, ksteps, rng=rng, split="random"))
+    return jobs
+
+
 def case_pair_rate():
     rng = random.Random(10)
     values = lambda index: random_value(rng)
@@ -653,6 +679,7 @@ CASES = {
     "stream_errors": case_stream_errors,
     "issue_rate": case_issue_rate,
     "pair_rate": case_pair_rate,
+    "band_counts": case_band_counts,
     "workload": case_workload,
     "arithmetic": case_arithmetic,
 }
