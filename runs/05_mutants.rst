@@ -56,3 +56,49 @@ With the pair_rate case the check catches 27 of 30 over all modules and 19 of 20
 8e4d9c4, one above the bar). The design passes pair_rate with only 60 cycles to spare, since each of
 its k-steps is a chunk of its own and pays nearly the whole allowance of 40 cycles.
 The issue-rate check rests on rates the specification states but does not hold as targets.
+
+A second draw
+-------------
+
+``signoff run --only mutants --seed 7`` on commit 6f53dbf drew other mutants. It caught 26 of 30 and 18
+of 20 in control, both over the bar, and left six survivors:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Outcome
+     - Why
+   * - chunk check, record 3's band count stuck into every k-step's count (spg_chunk_check.sv:85)
+     - caught (commit 33bac0b)
+     - a k-step's count of a band gains bit 4 of another record's, so the chunk rule counts too many
+       products and a legal job ends with error 4. The new band_counts case, in the limits run, fills
+       two bands of one k-step to exactly 512 products, so adding any low bit of another record's count
+       breaks the limit
+   * - fabric reset bypass stuck at the functional path in test mode (spg_reset_sync.sv:32)
+     - caught (commit 33bac0b)
+     - the fabric side stays in reset while test_mode is 1, so ahb_hreadyout never rises. The new
+       test_mode run checks that the fabric side leaves reset as its port is released, as the
+       interface document now states
+   * - directory entry 14 of engine 1, append_valid[1] stuck at 1 (spg_run_directory.sv:52)
+     - cannot show
+     - the distributor builds slot 1's k-step number and valid bit in the same register, so the number
+       is nonzero only while valid is high, and the stuck bit fires only in reset, which clears the flag
+   * - an extra pop in engine 5's drain (spg_merge_engine.sv:345)
+     - cannot show
+     - it needs an empty or single-triple word, which only the last drain word can be, and that cycle
+       raises drain_done, which clears the prefetch queues and their credits
+   * - last_group of engine 3's writer on the inverted pass_begin (spg_run_writer.sv:47)
+     - cannot show
+     - the value is wrong only in the second cycle after the sequencer's pass_start, and the first
+       group-end mark of a pass reaches the fold unit several cycles later
+   * - the sequencer's running flag stuck at 1 (spg_sequencer.sv:138)
+     - cannot show
+     - it matters only for an error outside the running states, which happens only when a loader error
+       and a capacity error come in consecutive cycles; the second code is then reported in place of the
+       first, and the interface document leaves that choice free
+
+For the four that cannot show, every output port was folded into one digest per clock, every cycle,
+over all twelve bench runs: the digests of each mutant equal the design's. That wrapper was a one-off
+and is not kept. With the two new tests the seed 7 draw catches 28 of 30 and 18 of 20; the default draw
+still catches 27 of 30 and 19 of 20.
