@@ -34,7 +34,7 @@ layers = ["M8", "M9"]
 reason = "timing ECO on the routed base: RTL, logic, macros, pins, power grid, clock tree and outline stay as signed off"
 
 # The ECO's own targets: the new core period, and cells added or moved under 4% of the base's
-# 99,815 placed cells
+# 99,822 standard cells (sign-off's placed cells of the base)
 [[goal]]
 figure = "period_core_clk_ns"
 max = 0.625
