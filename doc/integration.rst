@@ -2,7 +2,33 @@ Integration notes
 =================
 
 Scutum-SPGEMM is hardened flat and placed 64 times on the die. These notes give what the die must
-provide around each copy.
+provide around each copy, and what the hand-off views model, for both revisions of the block.
+
+Revisions
+---------
+
+Both revisions ship. They have the same RTL, logic, pins, macros and their places, power grid, clock
+tree and outline; the ECO revision differs only in cell sizes, threshold voltages and added buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Core clock
+     - Layout
+     - Views
+   * - base
+     - 652 ps (1.533 GHz)
+     - build/pnr, from make signoff-base
+     - build/views (make views)
+   * - ECO, round 1
+     - 625 ps (1.600 GHz)
+     - build/eco1, from make eco on the base's routed database
+     - build/views_eco (make eco-views)
+
+The ECO round added 483 cells (hold buffers) and resized 101, and moved one resized cell; every other
+cell is where the base has it. A die that was laid out against the base's views needs no change to
+its grid, bumps or pin plan for the ECO revision; its timing at 625 ps uses the ECO views.
 
 Clocks and resets
 -----------------
@@ -12,31 +38,128 @@ asynchronous, and the block synchronizes every crossing itself. The operand sour
 writer must share core_rst_n with the block, so that a core reset abandons a job on all three at once
 and neither side holds a beat of it afterwards. Each reset must last at least two cycles of its clock.
 
+The die's clock tree must allow for the block's own insertion delay. The figures below are sign-off's
+mean arrival at the registers, from the clock ports, at each corner; the spread is the skew over the
+registers at SS. The ECO left the tree as it was, so both revisions give the same figures within
+0.1 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+     - Spread at SS
+   * - core_clk
+     - 335 ps
+     - 250 ps
+     - 203 ps
+     - 22.3 ps (port registers within 6.2 ps of the mean)
+   * - fabric_clk
+     - 121 ps
+     - 88 ps
+     - 69 ps
+     -
+
 Each reset also reaches outputs through logic alone: core_rst_n gates op_tready and res_tvalid, and
 fabric_rst_n gates irq, so that no transfer completes on the edge at which the reset arrives. The block
-bounds each path to the cycle in which the reset falls, less the port's output delay (326 ps from
-core_rst_n to op_tready at 652 ps). The timing models carry the three paths as combinational arcs,
-without the OCV derate, but Liberty cannot carry their bound, so the top must give each path a
-set_max_delay of its own, from the reset's source through the block to the register that samples the
-output.
+bounds each path to the cycle in which the reset falls, less the port's output delay. The timing models
+carry the three paths as combinational arcs, without the OCV derate, but Liberty cannot carry their
+bound, so the top must give each path a set_max_delay of its own, from the reset's source through the
+block to the register that samples the output. The block's own figures, with the derate, from the
+views' sessions, are the same in both revisions:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+     - Bound at 652 ps / 625 ps
+   * - core_rst_n to op_tready
+     - 174.7 ps
+     - 128.7 ps
+     - 102.6 ps
+     - 326.0 / 312.5 ps
+   * - core_rst_n to res_tvalid
+     - 275.7 ps
+     - 205.9 ps
+     - 168.3 ps
+     - 391.2 / 375.0 ps
+   * - fabric_rst_n to irq
+     - 159.5 ps
+     - 106.5 ps
+     - 76.7 ps
+     - 625.0 ps
+
+Release is synchronized inside the block, so the die needs no reset sequencing between the two
+domains. After core_rst_n rises, the fabric side shows STATUS.CORE_IN_RESET for a few cycles; software
+waits for it to clear before START. With test_mode = 1 both resets bypass their synchronizers, which
+only scan test uses.
 
 Ports
 -----
 
 Operand pins are on the west edge, result pins on the east, and AHB-Lite, irq, clocks, resets and scan
 on the south. The block's port budgets assume the operand source two tiles away (inputs and op_tready
-at 50% of the core period), the result writer adjacent (40%), and AHB-Lite inputs arriving 560 ps and
-outputs required 625 ps into the fabric cycle. Each port is timed with a BUFx4_ASAP7_75t_R driver and a
-5 fF load.
+at 50% of the core period: 326 ps at 652 ps, 312.5 ps at 625 ps), the result writer adjacent (40%:
+260.8 ps and 250 ps), and AHB-Lite inputs arriving 560 ps and outputs required 625 ps into the fabric
+cycle. Port budgets count from the mean clock arrival at the registers above. Each port is timed with
+a BUFx4_ASAP7_75t_R driver and a 5 fF load, and every port has a buffer of its own next to its pin.
+
+The timing models are written from an SDC without the driving cell, since the model writer would
+count the clock port's driver into every arc; the top adds its own drivers.
 
 Power
 -----
 
 The block's grid has VDD and VSS pins on its M8 and M9 straps, which the abstract gives as they are
-in the layout, and the die's grid joins them on either layer. The block's static IR-drop
-limit of 2.5% per rail assumes the die's bumps on a 40 um pitch for each rail, each a 16 um pad over an
-M9 strap. Because the die's and the block's drops add, the die's own share of the supply budget must
-be set with the block's measured figure in mind.
+in the layout, and the die's grid joins them on either layer. The block's M9 straps run on a 40 um
+pitch for each rail (7 VDD and 8 VSS straps). The static IR-drop figure assumes the die's bumps on a
+40 um pitch for each rail, each a 16 um pad over an M9 strap, with the ground rows half a pitch from
+the supply rows: sign-off fed the grid at 210 VDD and 200 VSS points, five along each pad
+(signoff/scutum_spgemm.bumps.toml, written from the routed DEF by make power-sources). The base drops
+0.97% (6.8 mV) on the worst rail against the limit of 2.5%. Because the die's and the block's drops add,
+the die's own share of the supply budget must be set with the block's figure in mind.
+
+Power on the sign-off workload, at TT, is 185.9 mW for the base (macros 120.5 mW, clock 25.7 mW,
+leakage 0.18 mW) at 652 ps. It is an estimate: the memories' power is the specification's figure (4 mW
+for each fakeram_256x64, 2 mW for each fakeram7_256x32), and their timing views are typical only. The
+ECO revision's figure is in runs/16.
+
+Views
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - How it is written
+   * - LEF
+     - the routed database's abstract, with the supply pins checked against the layout's DEF
+   * - Liberty, slow, typical and fast
+     - the timer's model of the routed block, one corner a session, with the extracted parasitics and
+       the SDC without driving cells; each must carry the three reset arcs
+   * - SPEF
+     - extracted in the slow session from the routed database; the kit has one set of rules for every
+       corner
+   * - SDC
+     - the functional mode as the timer read it, at the revision's period
+   * - netlist
+     - the routed netlist, without taps and fillers
+   * - GDS
+     - the routed DEF merged with the kit's cell layouts; the memories are empty cells
+
+Not checked
+-----------
+
+- The memories have typical timing views only, so every path that touches them, and power and IR
+  drop, are estimates.
+- Sign-off's DRC runs on 138 of the die's 690 windows; a second draw ran on other windows.
+- The views were not timed again inside a top, and flat timing across a top has not been run.
+- Sign-off has no antenna rules for this kit.
 
 Software
 --------

@@ -107,3 +107,39 @@ cells plus macros.
      - 3 tracks at global route
      - 0
      - 38,869 (17,802 cells)
+   * - 12 base rebuild: every arc timed at FF, supply pins, reset port buffers
+     - 6f53dbf
+     - detailed route
+     - +17.1
+     - 0
+     - +3.2
+     - 1 track at global route
+     - 0
+     - 38,685 routed (17,618 cells, 21,067 macros)
+   * - 13 make signoff-base, clean checkout
+     - 6f53dbf
+     - sign-off, PASS
+     - +20.2 (sign-off)
+     - 0
+     - +1.9 (sign-off)
+     - 1 track at global route
+     - 0
+     - as run 12
+   * - 14 base timed at 625 ps
+     - 6f53dbf
+     - timing report
+     - -9.9 at 625 ps
+     - -16.5 at 625 ps
+     - +3.2
+     - as run 12
+     -
+     - as run 12
+   * - 15 ECO round 1
+     - c14533e
+     - detailed route, 625 ps
+     - +10.2 at 625 ps
+     - 0
+     - +8.8
+     - incremental
+     - 0
+     - 483 cells added, 101 resized
