@@ -85,5 +85,13 @@ and design, bench and coverage passed on the RTL. The whole run has not been rep
 Second draw
 -----------
 
-``--seed 7`` drew other mutants (run 05: 26 of 30 and 18 of 20 before the two new tests, 28 and 18
-after) and other DRC windows, on this layout.
+``--seed 7`` drew other mutants and other DRC windows on this layout, each in a run of its own
+(--only, with its own --out).
+
+- Mutants: 26 of 30 and 18 of 20 in control before the two new tests of commit 33bac0b, 28 and 18 after
+  them; the default draw stays at 27 and 19 (run 05 has the six survivors and what became of them).
+- DRC: the deck ran its 258 rules on 138 windows of the seed's draw and found 0 markers in the rules
+  that stock blocks pass; 169,470 markers lie in the 16 rules that stock blocks break, and are not
+  judged. A first try of this run read a GDS that was older than the routed DEF (the GDS had not been
+  merged again after the rebuild), and sign-off's own comparison of the GDS with the database failed it
+  (1,842,158 shapes missing); the run above followed make gds.
