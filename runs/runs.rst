@@ -143,3 +143,12 @@ cells plus macros.
      - incremental
      - 0
      - 483 cells added, 101 resized
+   * - 16 ECO round 1, sign-off at 625 ps
+     - c14533e
+     - sign-off, FAIL (power and IR: the workload ran at 652 ps); both pass in a run of their own
+     - +8.9 at 625 ps (sign-off)
+     - 0
+     - +8.1 (sign-off)
+     - incremental
+     - 0
+     - 38,723 (17,656 cells)

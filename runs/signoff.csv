@@ -14,3 +14,18 @@ scutum_spgemm,setup_slack_ns,0.020165
 scutum_spgemm,synth_cells,88062
 scutum_spgemm,timed_endpoints,119000
 scutum_spgemm,wire_length_um,868969
+scutum_spgemm_eco,bench_cycles,32246
+scutum_spgemm_eco,bench_merge_rate,5.54
+scutum_spgemm_eco,cell_area_um2,17655.7
+scutum_spgemm_eco,core_area_um2,64879.5
+scutum_spgemm_eco,die_area_um2,67122.5
+scutum_spgemm_eco,eco_changed_cells,484
+scutum_spgemm_eco,excepted_endpoints,6613
+scutum_spgemm_eco,exceptions,22
+scutum_spgemm_eco,hold_slack_ns,0.008065
+scutum_spgemm_eco,max_delays_ns,9.375
+scutum_spgemm_eco,period_ns,0.625
+scutum_spgemm_eco,setup_slack_ns,0.008921
+scutum_spgemm_eco,synth_cells,88062
+scutum_spgemm_eco,timed_endpoints,119000
+scutum_spgemm_eco,wire_length_um,869329

@@ -24,6 +24,10 @@ vars = { CORE_PERIOD = "625" }
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# The workload runs the core clock at the revision's period
+[power]
+workload = "test=workload +period_ns=0.625"
+
 # Frozen since the base's routed layout: only sizes, threshold voltages, buffers, cloned gates and
 # swapped pins may differ, and the top supply layers are the base's. The start is the base's DEF, since
 # its database has a newer schema than sign-off's reader.
