@@ -11,35 +11,50 @@ clock, and then taken to 625 ps by timing ECO on the routed database.
 
 ![Routed layout](runs/layout_routed.png)
 
-The base revision at 652 ps passes sign-off's whole run: SIGNOFF PASS on the routed layout of commit
-9d0aba4, the RTL freeze (runs/11_whole_signoff.rst), with no pending item. The project's own checks
-(scan shift simulation, routed-layout gate, SLVT share, floorplan and scan targets, four-state run,
-equivalence) pass on the same layout. `make signoff` has not yet been run as one command from a clean
-checkout; its parts were run one by one. The ECO revision at 625 ps is not started, so the block is
-not handed over yet.
+The base revision at 652 ps is signed off: `make signoff-base` from a clean checkout of commit 6f53dbf
+gave SIGNOFF PASS (28 checks, none pending) and passed every check of our own (run 13). The ECO
+revision at 625 ps is round 1 of the timing ECO on that routed database (commit c14533e, runs 14 and
+15). Its whole sign-off run passed 27 checks and failed power and IR drop, because the configuration
+ran the workload at 652 ps; with the workload at 625 ps both pass in a run of their own (run 16). The
+ECO revision is therefore not signed off yet: its whole run must be repeated, and the release run of
+both revisions is still to come.
 
 ## Targets and results
 
-Figures are from sign-off's whole run on the routed layout of commit 9d0aba4 (the RTL freeze,
-runs/11_whole_signoff.rst), unless another run is named.
+Base figures are from run 13 (sign-off's whole run in `make signoff-base` from a clean checkout of
+6f53dbf); ECO figures are from sign-off's whole run on round 1 (run 16, commit c14533e), and its power
+and IR drop from the run of those two checks that followed, unless another run is named.
 
-| Target | Specification | Result | Run, commit |
+| Target | Specification | Base, 652 ps | ECO round 1, 625 ps |
 |---|---|---|---|
-| core clock period, func | 652 ps | met: worst setup +18.7 ps at SS, +113.6 at TT, +163.0 at FF (all clocks); flow's timer by clock at SS: core_clk +19.7, fabric_clk +198.1 | run 11, 9d0aba4 |
-| hold, func | slack >= 0 at SS and FF | worst +23.0 ps at SS, +12.6 at TT, +2.8 at FF; flow's timer at FF: core_clk +4.3, fabric_clk +8.6 | run 11, 9d0aba4 |
-| scan shift mode, 5 ns | setup and hold >= 0 | setup +2134.0 ps at SS, hold +2.8 ps at FF | run 11, 9d0aba4 |
-| clock tree | slew at most 60 ps at TT; port registers within 5% or 30 ps of the mean | slew 31.6 ps, skew 20.3 ps, port skew 7.4 ps, latency 346 ps (core_clk at SS); clocks check passes | run 11, 9d0aba4 |
-| router violations, DRC, LVS | none | 0 router violations; DRC 0 markers in rules that stock blocks pass (sampled on 138 of 690 windows; 168,184 markers in the 15 rules that stock blocks break); LVS passes | run 11, 9d0aba4 |
-| static IR drop | 2.5% per rail | 0.94% (6.6 mV), fed at 210 VDD and 200 VSS points under the bumps | run 11, 9d0aba4 |
-| power (estimate: typical-only memory views) | macros 24 x 4 + 12 x 2 = 120 mW | 190.5 mW at TT on the workload, of which macros 120.6, clock 29.9, leakage 0.21 | run 11, 9d0aba4 |
-| SLVT share | at most 35%, base at or under about 25% | 11.4% of 99,815 routed cells (make check-vt) | run 10, 9d0aba4 |
-| utilization, outline | 58%, 4:3, fixed at RTL freeze | 58% of the scan-inserted netlist in a die of 299.16 x 224.37 um (67,122.5 um2); 60.4% routed | runs 10 and 11, 9d0aba4 |
-| merge rate, sustained workload | at least 5.4 triples per pass cycle | 5.54 | run 11, 9d0aba4 |
-| synthesized cells | about 80,000 planned, ceiling 160,000 | 87,728 (27,555 flip-flops), 99,815 placed with scan, tree and repair | run 11, 9d0aba4 |
-| macros | 36 | 36 (12 fakeram7_256x32, 24 fakeram_256x64) |  |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | run 11, 9d0aba4 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | run 11, 9d0aba4 |
-| equivalence, gate-level simulation, scan chains | proved; bench passes on both netlists; every chain shifts | routed netlist EQUIVALENT to the RTL; gatesim 22 of 22; 16 of 16 chains pass the shift simulation | run 11 and CI, 9d0aba4 |
+| core clock period, func | 652 ps, then 625 ps | met: setup +20.2 ps at SS, +111.7 at TT, +159.9 at FF | met: setup +8.9 ps at SS, +98.5 at TT, +145.1 at FF |
+| hold, func | slack >= 0 at SS and FF | +22.1 ps at SS, +13.1 at TT, +1.9 at FF | +24.9 ps at SS, +15.2 at TT, +8.1 at FF |
+| scan shift mode, 5 ns | setup and hold >= 0 | setup +2108.8 ps at SS, hold +1.9 ps at FF | setup +2108.8 ps at SS, hold +8.1 ps at FF |
+| clock tree | slew at most 60 ps at TT; port registers within 5% or 30 ps of the mean | slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps (core_clk, SS) | the base's tree, unchanged: slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps |
+| router violations, DRC, LVS | none | 0; DRC 0 markers in rules that stock blocks pass (138 of 690 windows; 169,516 markers in the 15 rules that stock blocks break); LVS passes | 0; DRC 0 (138 windows; 169,529 stock markers); LVS passes |
+| static IR drop | 2.5% per rail | 0.97% (6.8 mV), fed at 210 VDD and 200 VSS points under the bumps | 1.00% (7.0 mV), at the same points (run 16, power and IR run) |
+| power (estimate: typical-only memory views) | macros 24 x 4 + 12 x 2 = 120 mW | 185.9 mW at TT on the workload, of which macros 120.5, clock 25.7, leakage 0.18 | 188.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 26.7, leakage 0.18 (run 16, power and IR run) |
+| SLVT share (make check-vt) | at most 35%, base at or under about 25% | 10.4% of 99,822 standard cells | 10.3% of 100,305 |
+| ECO changes | under 4% of the base's cells added or moved | | 483 added, 1 moved: 484, against at most 3,992 (4% of 99,822); 101 resized |
+| frozen design | RTL, logic, macros, pins, grid, clock tree, outline | | sign-off's frozen check and make check-frozen pass; equivalent to the RTL |
+| utilization, outline | 58%, 4:3, fixed at RTL freeze | 58% of the scan-inserted netlist in a die of 299.16 x 224.37 um (67,122.5 um2); 60.1% routed | the same outline |
+| merge rate, sustained workload | at least 5.4 triples per pass cycle | 5.54 | the same RTL |
+| synthesized cells | about 80,000 planned, ceiling 160,000 | 88,062 (27,555 flip-flops), 99,822 placed with scan, tree and repair | 100,305 placed |
+| macros | 36 | 36 (12 fakeram7_256x32, 24 fakeram_256x64) | the same 36, in the same places |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | the same RTL |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; a second draw (seed 7) 28 of 30, 18 of 20 (run 05) | the same RTL |
+| equivalence, gate-level simulation, scan chains | proved; bench passes on both netlists; every chain shifts | EQUIVALENT; gatesim 22 of 22 (24 of 24 with the two new runs); 16 of 16 chains | EQUIVALENT (make eco-eq and sign-off's equiv); gatesim 24 of 24; 16 of 16 chains (make eco-check-scan) |
+
+## Revisions
+
+Git tags do not come through to the landed branch, so the table names each revision's commit; the
+tags are kept in the repository as well.
+
+| Revision | Commit | Tag | What it is |
+|---|---|---|---|
+| RTL freeze | 9d0aba4 | rtl-freeze | the RTL of both revisions; nothing under rtl/ has changed since |
+| base, 652 ps | 6f53dbf | base-652 | the layout that `make signoff-base` builds and signs off (run 13) |
+| ECO round 1, 625 ps | c14533e | | `make eco` on the base's routed database (run 15); the ECO revision |
 
 ## Building and checking
 
@@ -47,8 +62,9 @@ runs/11_whole_signoff.rst), unless another run is named.
 checks (design, bench, coverage, mutants), the four-state simulation, and the whole flow: synthesis,
 floorplan, placement, clock tree, global and detailed routing, the equivalence of the routed netlist
 with the RTL, sign-off's early constraint and tap checks, and the project's own checks of the
-floorplan, the routed layout, the SLVT share and the scan chains, each beside a case that it must
-fail. `.ci/run` installs what these need and runs it. Stages are redone only when the content of
+floorplan, the routed layout, the SLVT share and the scan chains, and the failing cases of the views
+and frozen-grid checks, each beside a case that it must fail. `.ci/run` installs what these need and
+runs it. The ECO rounds run in `make signoff`, not in CI. Stages are redone only when the content of
 their inputs changes, and `build/` holds every result.
 
 | Target | What it does |
@@ -57,18 +73,21 @@ their inputs changes, and `build/` holds every result.
 | `make place`, `make cts` | floorplan, power grid, scan, placement and clock tree into `build/pnr/` |
 | `make groute`, `make route`, `make gds` | global and detailed routing, and the GDS |
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC |
-| `make signoff` | everything to GDS and the views, then the sign-off command and every check of our own |
+| `make eco`, `make eco-timing` | the timing ECO rounds at 625 ps on the base's routed database into `build/eco1/`, and the failing endpoints at 625 ps of the base (`build/eco0/`) and of each round |
+| `make eco-gds`, `make eco-views`, `make eco-eq`, `make eco-checks` | the ECO revision's GDS, views (`build/views_eco/`), equivalence, and our own checks: routed layout, SLVT share, scan chains, and `check-frozen` (supply wires, vias, pins and macros against the base) |
+| `make signoff` | both revisions: `make signoff-base` (everything to GDS and the views, the sign-off command, every check of our own) and then `make signoff-eco` (the rounds, their GDS and views, sign-off of the ECO configuration, and the ECO's own checks) |
 | `make bench`, `make xprop` | the testbench's runs, and the four-state run after reset |
 | `make eq` | equivalence of the last netlist of the flow with the RTL |
 | `make early` | the sign-off command's early checks on the placed layout |
-| `make check-floorplan`, `make check-route`, `make check-vt`, `make check-scan` | the floorplan and scan targets on the placed layout, the routed layout against signoff/pending, the SLVT share, and the scan shift simulation through every chain; each has a `-fails` target that must see it fail |
+| `make check-floorplan`, `make check-route`, `make check-vt`, `make check-scan` | the floorplan and scan targets on the placed layout, the routed layout against signoff/pending, the SLVT share, and the scan shift simulation through every chain; each has a `-fails` target that must see it fail, as do the views' own check (`check-views-fails`) and `check-frozen` |
 | `make power-sources` | sign-off's supply feed points under the bumps, from the routed grid |
 
 The project needs the `signoff` command (the sign-off), OpenROAD, Verilator, KLayout, Python 3 with
 NumPy and pytest, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the synthesis,
 place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 which also gives their versions and the step each one runs. Only SIGNOFF PASS from `signoff run
-signoff/scutum_spgemm.toml` is a sign-off.
+signoff/scutum_spgemm.toml` (the base) and `signoff run signoff/scutum_spgemm_eco.toml` (the ECO
+revision) is a sign-off.
 
 ## Contents
 
@@ -77,39 +96,40 @@ signoff/scutum_spgemm.toml` is a sign-off.
 | `doc/spec.rst` | the specification: dataflow, pipeline, memories, clocks, modes, floorplan, budgets |
 | `doc/interface.rst` | ports, stream formats, registers, errors, resets and what happens when requests meet |
 | `doc/design_review.rst` | the plan's review findings, their fixes and the tests that cover them |
-| `doc/integration.rst` | what the die must provide around each copy |
+| `doc/integration.rst` | the hand-off note: what the die must provide around each copy, for each revision |
 | `rtl/` | the SystemVerilog, one module per file; `scutum_spgemm` is the top |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking testbench, and the scan shift testbench of the netlist |
 | `constraints/` | the SDC of each mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
-| `scripts/` | the GDS merge, the routed-layout gate, the Vt, floorplan and scan checks, the feed points |
-| `signoff/` | the sign-off configuration, the locked limits and the supply feed points; a pending list when an item is open (none is now) |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
+| `scripts/` | the GDS merge, the routed-layout gate, the Vt, floorplan, scan, views and frozen-grid checks, the ECO's path report, the feed points |
+| `signoff/` | the sign-off configurations of the base and the ECO revision, their shared settings, the locked limits and the supply feed points; a pending list when an item is open (none is now) |
 | `runs/` | the runs table, a record of each run that decided something, runs/signoff.csv, and the layout pictures |
 | `tools/` | everything that names a specific tool |
 
 ## Open items
 
-- The ECO revision at 625 ps is not started. At 625 ps the base's worst setup path would miss by
-  about 8 ps at SS, and hold at FF has only a few ps to spare at the operand banks' data inputs,
-  whose 50 ps hold requirement sets it.
-- `make signoff` has not been run as one command from a clean checkout. CI rebuilds the layout from a
-  clean checkout to detailed routing; the whole sign-off run and the views were made on that same
-  layout in the working build.
-- DRC runs on 138 of the die's 690 windows, as the sign-off command samples them. Power and IR drop
-  are estimates, since the memories have typical timing views only and their power is the
-  specification's figure.
-- The kit's FF RVT library of the simple cells is internally another release, whose XOR2 and XNOR2 arcs
-  do not match the SS cells, so the timer skips them at FF and hold through those cells is not timed
-  there (runs/04_placement_and_clock_tree.rst).
+- The ECO revision is not signed off: its whole run (run 16) failed power and IR drop because the
+  workload ran at 652 ps. The corrected configuration passed both in a run of their own, but the whole
+  run has not been repeated, and runs/signoff.csv has no power or IR figures of the ECO revision.
+  `make signoff` with both revisions has not been run as one command from a clean checkout, nor has
+  `signoff run --release`.
+- Hold at FF is +1.9 ps in the base, at the operand banks' data inputs. The banks are clocked about
+  33 ps after the loader's registers, and their typical-only view asks 50 ps of hold (run 12). The ECO
+  round pads them; the base keeps its figure.
+- Run 13 used the testbench before the test_mode run and the band_counts case. On that layout,
+  gatesim passed them in a run of its own, but the whole run has not been repeated.
+- DRC runs on 138 of the die's 690 windows, as the sign-off command samples them; a second draw
+  (seed 7) ran on other windows (run 13). Power and IR drop are estimates, since the memories have
+  typical timing views only and their power is the specification's figure.
 - The AHB-Lite transfer flag is cleared by fabric_rst_n itself, so that a transfer in the first cycle
   after the reset is captured. That crossing is listed as "other" with its reason and is not verified
   by structure; its release is timed against the port.
-- Four mutants survive and cannot show at the outputs (runs/05_mutants.rst). The issue-rate checks of
-  the bench rest on the rates that the specification states, and the design passes the pair_rate
-  case with 60 cycles to spare.
+- Four mutants of the default draw and four of the seed 7 draw survive and cannot show at the outputs
+  (run 05). The issue-rate checks of the bench rest on the rates that the specification states, and
+  the design passes the pair_rate case with 60 cycles to spare. The bench now has twelve runs, the
+  most that sign-off takes.
 - The pair generator never puts two k-steps into one block, so the review case R1 checks the result
   but cannot show the sorter hazard itself.
-- The timing views drop exceptions with -to (the reset bounds to op_tready, res_tvalid and irq), and
-  their M8 supply pins exist in the LEF only. The scan shift simulation cannot see a swap of two
-  stages that are a multiple of four apart.
+- The timing models carry the reset arcs to op_tready, res_tvalid and irq but not their bounds, which
+  the top sets (doc/integration.rst).
