@@ -54,7 +54,7 @@ tags are kept in the repository as well.
 |---|---|---|---|
 | RTL freeze | 9d0aba4 | rtl-freeze | the RTL of both revisions; nothing under rtl/ has changed since |
 | base, 652 ps | 6f53dbf | base-652 | the layout that `make signoff-base` builds and signs off (run 13) |
-| ECO round 1, 625 ps | c14533e | | `make eco` on the base's routed database (run 15); the ECO revision |
+| ECO round 1, 625 ps | c14533e | eco-round1 | `make eco` on the base's routed database (run 15); the ECO revision |
 
 ## Building and checking
 
