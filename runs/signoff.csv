@@ -25,6 +25,7 @@ scutum_spgemm_eco,exceptions,22
 scutum_spgemm_eco,hold_slack_ns,0.008065
 scutum_spgemm_eco,max_delays_ns,9.375
 scutum_spgemm_eco,period_ns,0.625
+scutum_spgemm_eco,power_mw,188.623
 scutum_spgemm_eco,setup_slack_ns,0.008921
 scutum_spgemm_eco,synth_cells,88062
 scutum_spgemm_eco,timed_endpoints,119000
