@@ -43,7 +43,7 @@ them:
    SIGNOFF FAIL scutum_spgemm_eco (not signed off): 27 passed; failed: power, ir; not applicable: antenna, rebuilt, levels, faults, record
 
 So round 1 passes every check of sign-off at 625 ps, but not in one run: the whole run must be
-repeated with the corrected configuration before the ECO revision is signed off. Because power failed
+repeated with the corrected configuration before the ECO revision is signed off. Run 17 did that. Because power failed
 in the recorded run, runs/signoff.csv has no power or IR figures of the ECO revision yet.
 
 The goals: period_core_clk_ns 0.625 (at most 0.625), eco_changed_cells 484 (at most 3,992, which is

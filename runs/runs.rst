@@ -152,3 +152,12 @@ cells plus macros.
      - incremental
      - 0
      - 38,723 (17,656 cells)
+   * - 17 release 1.0: make signoff, both revisions, clean checkout, release bars
+     - 1f1673b
+     - sign-off, PASS (base and ECO)
+     - +20.2 at 652 ps, +8.9 at 625 ps (sign-off)
+     - 0
+     - +1.9 base, +8.1 ECO (sign-off)
+     - as runs 12 and 15
+     - 0
+     - 38,685 base, 38,723 ECO (17,618 and 17,656 cells)
