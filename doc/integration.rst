@@ -39,7 +39,7 @@ writer must share core_rst_n with the block, so that a core reset abandons a job
 and neither side holds a beat of it afterwards. Each reset must last at least two cycles of its clock.
 
 The die's clock tree must allow for the block's own insertion delay. The figures below are sign-off's
-mean arrival at the registers, from the clock ports, at each corner; the spread is the skew over the
+mean arrival at the registers, from the clock ports, at each corner (run 17); the spread is the skew over the
 registers at SS. The ECO left the tree as it was, so both revisions give the same figures within
 0.1 ps.
 
@@ -120,14 +120,16 @@ in the layout, and the die's grid joins them on either layer. The block's M9 str
 pitch for each rail (7 VDD and 8 VSS straps). The static IR-drop figure assumes the die's bumps on a
 40 um pitch for each rail, each a 16 um pad over an M9 strap, with the ground rows half a pitch from
 the supply rows: sign-off fed the grid at 210 VDD and 200 VSS points, five along each pad
-(signoff/scutum_spgemm.bumps.toml, written from the routed DEF by make power-sources). The base drops
-0.97% (6.8 mV) on the worst rail against the limit of 2.5%. Because the die's and the block's drops add,
+(signoff/scutum_spgemm.bumps.toml, written from the routed DEF by make power-sources). On the worst
+rail the base drops 0.97% (6.8 mV) and the ECO revision 1.00% (7.0 mV), against the limit of 2.5%
+(run 17). Because the die's and the block's drops add,
 the die's own share of the supply budget must be set with the block's figure in mind.
 
-Power on the sign-off workload, at TT, is 185.9 mW for the base (macros 120.5 mW, clock 25.7 mW,
-leakage 0.18 mW) at 652 ps. It is an estimate: the memories' power is the specification's figure (4 mW
-for each fakeram_256x64, 2 mW for each fakeram7_256x32), and their timing views are typical only. The
-ECO revision's figure is in runs/16.
+Power on the sign-off workload, at TT, is 185.9 mW for the base at 652 ps (macros 120.5 mW, clock
+25.7 mW, leakage 0.18 mW) and 188.6 mW for the ECO revision at 625 ps (macros 120.6 mW, clock 26.7 mW,
+leakage 0.18 mW), both from run 17. It is an estimate: the memories' power is the specification's
+figure (4 mW for each fakeram_256x64, 2 mW for each fakeram7_256x32), and their timing views are
+typical only.
 
 Views
 -----
@@ -157,7 +159,7 @@ Not checked
 
 - The memories have typical timing views only, so every path that touches them, and power and IR
   drop, are estimates.
-- Sign-off's DRC runs on 138 of the die's 690 windows; a second draw ran on other windows.
+- Sign-off's DRC runs on 138 of the die's 690 windows; a second draw ran on other windows of the base.
 - The views were not timed again inside a top, and flat timing across a top has not been run.
 - Sign-off has no antenna rules for this kit.
 

@@ -11,39 +11,35 @@ clock, and then taken to 625 ps by timing ECO on the routed database.
 
 ![Routed layout](runs/layout_routed.png)
 
-The base revision at 652 ps is signed off: `make signoff-base` from a clean checkout of commit 6f53dbf
-gave SIGNOFF PASS (28 checks, none pending) and passed every check of our own (run 13). The ECO
-revision at 625 ps is round 1 of the timing ECO on that routed database (commit c14533e, runs 14 and
-15). Its whole sign-off run passed 27 checks and failed power and IR drop, because the configuration
-ran the workload at 652 ps; with the workload at 625 ps both pass in a run of their own (run 16). The
-ECO revision is therefore not signed off yet: its whole run must be repeated, and the release run of
-both revisions is still to come.
+Both revisions are signed off. One `make signoff` from a clean checkout of commit 1f1673b, with
+sign-off's release bars, rebuilt the base at 652 ps and ECO round 1 at 625 ps and gave SIGNOFF PASS on
+each (29 and 30 checks, none pending), and every check of our own passed (run 17, release 1.0).
 
 ## Targets and results
 
-Base figures are from run 13 (sign-off's whole run in `make signoff-base` from a clean checkout of
-6f53dbf); ECO figures are from sign-off's whole run on round 1 (run 16, commit c14533e), and its power
-and IR drop from the run of those two checks that followed, unless another run is named.
+Every figure is from run 17: sign-off's whole runs of both configurations in `make signoff
+SIGNOFF_FLAGS=--release` from a clean checkout of 1f1673b, and our own checks in the same command.
+Both routed layouts are identical to those of runs 13 and 16.
 
 | Target | Specification | Base, 652 ps | ECO round 1, 625 ps |
 |---|---|---|---|
 | core clock period, func | 652 ps, then 625 ps | met: setup +20.2 ps at SS, +111.7 at TT, +159.9 at FF | met: setup +8.9 ps at SS, +98.5 at TT, +145.1 at FF |
 | hold, func | slack >= 0 at SS and FF | +22.1 ps at SS, +13.1 at TT, +1.9 at FF | +24.9 ps at SS, +15.2 at TT, +8.1 at FF |
 | scan shift mode, 5 ns | setup and hold >= 0 | setup +2108.8 ps at SS, hold +1.9 ps at FF | setup +2108.8 ps at SS, hold +8.1 ps at FF |
-| clock tree | slew at most 60 ps at TT; port registers within 5% or 30 ps of the mean | slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps (core_clk, SS) | the base's tree, unchanged: slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps |
+| clock tree | slew at most 60 ps at TT; port registers within 5% or 30 ps of the mean | slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps (core_clk, SS) | the base's tree, unchanged: slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps |
 | router violations, DRC, LVS | none | 0; DRC 0 markers in rules that stock blocks pass (138 of 690 windows; 169,516 markers in the 15 rules that stock blocks break); LVS passes | 0; DRC 0 (138 windows; 169,529 stock markers); LVS passes |
-| static IR drop | 2.5% per rail | 0.97% (6.8 mV), fed at 210 VDD and 200 VSS points under the bumps | 1.00% (7.0 mV), at the same points (run 16, power and IR run) |
-| power (estimate: typical-only memory views) | macros 24 x 4 + 12 x 2 = 120 mW | 185.9 mW at TT on the workload, of which macros 120.5, clock 25.7, leakage 0.18 | 188.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 26.7, leakage 0.18 (run 16, power and IR run) |
+| static IR drop | 2.5% per rail | 0.97% (6.8 mV), fed at 210 VDD and 200 VSS points under the bumps | 1.00% (7.0 mV), at the same points |
+| power (estimate: typical-only memory views) | macros 24 x 4 + 12 x 2 = 120 mW | 185.9 mW at TT on the workload, of which macros 120.5, clock 25.7, leakage 0.18 | 188.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 26.7, leakage 0.18 |
 | SLVT share (make check-vt) | at most 35%, base at or under about 25% | 10.4% of 99,822 standard cells | 10.3% of 100,305 |
 | ECO changes | under 4% of the base's cells added or moved | | 483 added, 1 moved: 484, against at most 3,992 (4% of 99,822); 101 resized |
 | frozen design | RTL, logic, macros, pins, grid, clock tree, outline | | sign-off's frozen check and make check-frozen pass; equivalent to the RTL |
 | utilization, outline | 58%, 4:3, fixed at RTL freeze | 58% of the scan-inserted netlist in a die of 299.16 x 224.37 um (67,122.5 um2); 60.1% routed | the same outline |
 | merge rate, sustained workload | at least 5.4 triples per pass cycle | 5.54 | the same RTL |
-| synthesized cells | about 80,000 planned, ceiling 160,000 | 88,062 (27,555 flip-flops), 99,822 placed with scan, tree and repair | 100,305 placed |
+| synthesized cells | about 80,000 planned, ceiling 160,000 | 88,062 (27,555 flip-flops), 99,822 placed with scan, tree and repair | 100,305 placed, 60.2% routed |
 | macros | 36 | 36 (12 fakeram7_256x32, 24 fakeram_256x64) | the same 36, in the same places |
 | coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | the same RTL |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; a second draw (seed 7) 28 of 30, 18 of 20 (run 05) | the same RTL |
-| equivalence, gate-level simulation, scan chains | proved; bench passes on both netlists; every chain shifts | EQUIVALENT; gatesim 22 of 22 (24 of 24 with the two new runs); 16 of 16 chains | EQUIVALENT (make eco-eq and sign-off's equiv); gatesim 24 of 24; 16 of 16 chains (make eco-check-scan) |
+| equivalence, gate-level simulation, scan chains | proved; bench passes on both netlists; every chain shifts | EQUIVALENT; gatesim 24 of 24; 16 of 16 chains | EQUIVALENT (make eco-eq and sign-off's equiv); gatesim 24 of 24; 16 of 16 chains (make eco-check-scan) |
 
 ## Revisions
 
@@ -55,6 +51,7 @@ tags are kept in the repository as well.
 | RTL freeze | 9d0aba4 | rtl-freeze | the RTL of both revisions; nothing under rtl/ has changed since |
 | base, 652 ps | 6f53dbf | base-652 | the layout that `make signoff-base` builds and signs off (run 13) |
 | ECO round 1, 625 ps | c14533e | eco-round1 | `make eco` on the base's routed database (run 15); the ECO revision |
+| release 1.0 | 1f1673b | v1.0 | both revisions signed off by one `make signoff` from a clean checkout, with the release bars (run 17) |
 
 ## Building and checking
 
@@ -75,7 +72,7 @@ their inputs changes, and `build/` holds every result.
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC |
 | `make eco`, `make eco-timing` | the timing ECO rounds at 625 ps on the base's routed database into `build/eco1/`, and the failing endpoints at 625 ps of the base (`build/eco0/`) and of each round |
 | `make eco-gds`, `make eco-views`, `make eco-eq`, `make eco-checks` | the ECO revision's GDS, views (`build/views_eco/`), equivalence, and our own checks: routed layout, SLVT share, scan chains, and `check-frozen` (supply wires, vias, pins and macros against the base) |
-| `make signoff` | both revisions: `make signoff-base` (everything to GDS and the views, the sign-off command, every check of our own) and then `make signoff-eco` (the rounds, their GDS and views, sign-off of the ECO configuration, and the ECO's own checks) |
+| `make signoff` | both revisions: `make signoff-base` (everything to GDS and the views, the sign-off command, every check of our own) and then `make signoff-eco` (the rounds, their GDS and views, sign-off of the ECO configuration, and the ECO's own checks); `SIGNOFF_FLAGS=--release` makes it the release run, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, against which a release compares |
 | `make bench`, `make xprop` | the testbench's runs, and the four-state run after reset |
 | `make eq` | equivalence of the last netlist of the flow with the RTL |
 | `make early` | the sign-off command's early checks on the placed layout |
@@ -109,19 +106,12 @@ revision) is a sign-off.
 
 ## Open items
 
-- The ECO revision is not signed off: its whole run (run 16) failed power and IR drop because the
-  workload ran at 652 ps. The corrected configuration passed both in a run of their own, but the whole
-  run has not been repeated, and runs/signoff.csv has no power or IR figures of the ECO revision.
-  `make signoff` with both revisions has not been run as one command from a clean checkout, nor has
-  `signoff run --release`.
 - Hold at FF is +1.9 ps in the base, at the operand banks' data inputs. The banks are clocked about
   33 ps after the loader's registers, and their typical-only view asks 50 ps of hold (run 12). The ECO
   round pads them; the base keeps its figure.
-- Run 13 used the testbench before the test_mode run and the band_counts case. On that layout,
-  gatesim passed them in a run of its own, but the whole run has not been repeated.
 - DRC runs on 138 of the die's 690 windows, as the sign-off command samples them; a second draw
-  (seed 7) ran on other windows (run 13). Power and IR drop are estimates, since the memories have
-  typical timing views only and their power is the specification's figure.
+  (seed 7) ran on other windows of the base only (run 13). Power and IR drop are estimates, since the
+  memories have typical timing views only and their power is the specification's figure.
 - The AHB-Lite transfer flag is cleared by fabric_rst_n itself, so that a transfer in the first cycle
   after the reset is captured. That crossing is listed as "other" with its reason and is not verified
   by structure; its release is timed against the port.
