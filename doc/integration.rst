@@ -159,8 +159,13 @@ Not checked
 
 - The memories have typical timing views only, so every path that touches them, and power and IR
   drop, are estimates.
-- Sign-off's DRC runs on 138 of the die's 690 windows; a second draw ran on other windows of the base.
+- Sign-off's DRC runs on 138 of the die's 690 windows. Further draws on other windows (two on the
+  base, one on the ECO revision, runs 13 and 18) found no marker either, but the whole die was not run.
 - The views were not timed again inside a top, and flat timing across a top has not been run.
+- The base's hold slack at FF is 1.9 ps, at the operand banks' data inputs, and the ECO revision's is
+  8.1 ps (run 17). A die that times the block flat, with its own clock arrival and parasitics, can
+  read that hold a few picoseconds worse than the block alone does, and the base leaves little room
+  for it. The die should check those inputs on the base first.
 - Sign-off has no antenna rules for this kit.
 
 Software
