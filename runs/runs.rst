@@ -161,3 +161,12 @@ cells plus macros.
      - as runs 12 and 15
      - 0
      - 38,685 base, 38,723 ECO (17,618 and 17,656 cells)
+   * - 18 DRC, further window draws (ECO seed 7, base seed 11)
+     - 1f1673b
+     - sign-off drc only, PASS on both
+     - as run 17
+     - 0
+     - as run 17
+     - as run 17
+     - 0
+     - as run 17

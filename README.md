@@ -109,8 +109,9 @@ revision) is a sign-off.
 - Hold at FF is +1.9 ps in the base, at the operand banks' data inputs. The banks are clocked about
   33 ps after the loader's registers, and their typical-only view asks 50 ps of hold (run 12). The ECO
   round pads them; the base keeps its figure.
-- DRC runs on 138 of the die's 690 windows, as the sign-off command samples them; a second draw
-  (seed 7) ran on other windows of the base only (run 13). Power and IR drop are estimates, since the
+- DRC runs on 138 of the die's 690 windows, as the sign-off command samples them. Further draws
+  ran on other windows, seeds 7 and 11 on the base and seed 7 on the ECO revision, all with 0 markers
+  (runs 13 and 18), but the whole die has not been checked. Power and IR drop are estimates, since the
   memories have typical timing views only and their power is the specification's figure.
 - The AHB-Lite transfer flag is cleared by fabric_rst_n itself, so that a transfer in the first cycle
   after the reset is captured. That crossing is listed as "other" with its reason and is not verified
