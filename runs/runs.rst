@@ -170,3 +170,12 @@ cells plus macros.
      - as run 17
      - 0
      - as run 17
+   * - 19 release 1.0 repeated on a replaced machine: make signoff, both revisions, clean checkout
+     - 13d0f71
+     - sign-off, PASS (base and ECO), record equal to run 17
+     - as run 17
+     - 0
+     - as run 17
+     - as run 17
+     - 0
+     - as run 17

@@ -14,6 +14,8 @@ clock, and then taken to 625 ps by timing ECO on the routed database.
 Both revisions are signed off. One `make signoff` from a clean checkout of commit 1f1673b, with
 sign-off's release bars, rebuilt the base at 652 ps and ECO round 1 at 625 ps and gave SIGNOFF PASS on
 each (29 and 30 checks, none pending), and every check of our own passed (run 17, release 1.0).
+The same command, repeated from a clean checkout of 13d0f71 on a replaced machine, passed again with
+every recorded figure equal (run 19).
 
 ## Targets and results
 
