@@ -1,7 +1,20 @@
 # Scutum-SPGEMM build: synthesis, equivalence, Liberty copies and the layout stages of flow/flow.mk
 
 DESIGN := scutum_spgemm
+
+# Layouts of the one RTL: the base (build/), whose ECO rounds give the 625 ps revision, and the compact
+# derivative (build/compact/), synthesized at 625 ps and laid out afresh in a smaller outline with flow
+# scripts and a sign-off configuration of its own. LAYOUT=compact, or make compact-TARGET, builds it.
+LAYOUT ?= base
+ifeq ($(LAYOUT),compact)
+LAYOUT_NAME := $(DESIGN)_compact
+BUILD := build/compact
+CORE_PERIOD := 625
+else
+LAYOUT_NAME := $(DESIGN)
+BUILD := build
 CORE_PERIOD ?= 652
+endif
 export CORE_PERIOD
 
 SIGNOFF_DIR := /opt/signoff
@@ -49,7 +62,7 @@ FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
 # Synthesis
-SYNTH_DIR := build/syn
+SYNTH_DIR := $(BUILD)/syn
 SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 synth: $(SYNTH_NETLIST)
@@ -66,7 +79,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
 # flow/flow.mk, included below, points EQ_NETLIST at the latest netlist of the layout and sets
 # EQ_SCAN, as its scan chains are in. The eq rules come after the include, so that their
 # prerequisites expand with its values.
-EQ_DIR := build/eq
+EQ_DIR := $(BUILD)/eq
 EQ_NETLIST := $(SYNTH_NETLIST)
 EQ_SCAN := 0
 
@@ -85,14 +98,15 @@ $(EQ_DIR)/pass: $(EQ_DIR)/inputs.sha
 
 FORCE:
 
-# Testbench and four-state simulation
+# Testbench and four-state simulation; the scan shift simulation runs on the layout's own netlist
+SCAN_DIR := $(BUILD)/scan
 include tb/tb.mk
 
 # Timing ECO rounds at 625 ps on the routed base
 include flow/eco.mk
 
 # Checks of every landing (the README's test command)
-SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_CONFIG := signoff/$(LAYOUT_NAME).toml
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
@@ -113,7 +127,7 @@ check-function:
 # the failures are listed at the end. A verdict of SIGNOFF OPEN exits 0, so its line is printed last.
 SIGNOFF_CHECKS := check-model xprop check-floorplan check-floorplan-fails eq check-scan check-scan-fails \
 	check-route check-route-fails check-vt check-vt-fails check-views-fails
-SIGNOFF_LOG := build/signoff/$(DESIGN).log
+SIGNOFF_LOG := build/signoff/$(LAYOUT_NAME).log
 ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
 ECO_SIGNOFF_CHECKS := eco-eq $(ECO_CHECKS)
 ECO_SIGNOFF_LOG := build/signoff/$(DESIGN)_eco.log
@@ -135,19 +149,45 @@ grep -E '^SIGNOFF ' $(4) || echo "SIGNOFF: no verdict from the sign-off command"
 [ -z "$$failed" ]
 endef
 
-.PHONY: signoff signoff-base signoff-eco
-signoff:
+.PHONY: signoff signoff-revisions signoff-layout signoff-base signoff-eco signoff-compact
+COMPACT_SIGNOFF_LOG := build/signoff/$(DESIGN)_compact.log
+COMPACT_MAKE_LOG := build/signoff/$(DESIGN)_compact.make.log
+# The compact's own simulations run in a folder of their own, since the base's may run at the same time
+COMPACT_BENCH_DIR := build/compact/bench
+
+# Every configuration: the base and then its ECO revision, and beside them the compact derivative,
+# whose output goes to its own log and is printed when both are done
+signoff: $(MACRO_LIBS)
+	@mkdir -p build/signoff
+	@failed=""; \
+	{ $(MAKE) --no-print-directory signoff-compact > $(COMPACT_MAKE_LOG) 2>&1; echo $$? > $(COMPACT_MAKE_LOG).status; } & \
+	$(MAKE) --no-print-directory signoff-revisions || failed=" revisions"; \
+	wait; \
+	cat $(COMPACT_MAKE_LOG); \
+	[ "$$(cat $(COMPACT_MAKE_LOG).status)" = 0 ] || failed="$$failed compact"; \
+	grep -hE '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG); \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every configuration passed"
+
+signoff-revisions:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-base || failed=" base"; \
 	$(MAKE) --no-print-directory signoff-eco || failed="$$failed eco"; \
 	grep -hE '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG); \
-	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: both revisions passed"
+	if [ -n "$$failed" ]; then echo "make signoff-revisions: failed:$$failed"; exit 1; fi; echo "make signoff-revisions: both revisions passed"
 
-signoff-base:
+signoff-base signoff-layout:
 	$(call signoff_revision,$(SIGNOFF_CONFIG),gds views,$(SIGNOFF_CHECKS),$(SIGNOFF_LOG))
 
 signoff-eco:
 	$(call signoff_revision,$(ECO_SIGNOFF_CONFIG),eco eco-gds eco-views,$(ECO_SIGNOFF_CHECKS),$(ECO_SIGNOFF_LOG))
+
+# The compact derivative: make compact-TARGET runs TARGET on its layout
+signoff-compact:
+	$(MAKE) --no-print-directory LAYOUT=compact BENCH_DIR=$(COMPACT_BENCH_DIR) signoff-layout \
+		SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) timing-652"
+
+compact-%:
+	$(MAKE) --no-print-directory LAYOUT=compact $*
 
 # Small pictures of the placed and the routed layout for the README
 runs/layout_placed.png: $(PNR_DIR)/3_place.png

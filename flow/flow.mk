@@ -1,9 +1,10 @@
 # Layout stages: floorplan, placement, clock tree, routing, GDS, early sign-off and the floorplan check
 
-PNR_DIR ?= build/pnr
+PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
-FLOW_LIB := $(wildcard flow/lib/*.tcl)
-FLOW_DESIGN := flow/$(DESIGN)
+FLOW_DESIGN := flow/$(LAYOUT_NAME)
+# The compact's scripts source some of the base's, so its stages are redone when those change too
+FLOW_LIB := $(wildcard flow/lib/*.tcl) $(if $(filter-out flow/$(DESIGN),$(FLOW_DESIGN)),$(wildcard flow/$(DESIGN)/*.tcl))
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl routing_layers.tcl place.tcl scan.tcl)
 CTS_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl cts.tcl)
@@ -93,7 +94,7 @@ $(PNR_DIR)/6_final.gds: $(PNR_DIR)/5_route.def scripts/merge_gds.py
 
 # Sign-off's supply feed points under the bumps, from the routed grid; the file is committed
 power-sources: $(PNR_DIR)/5_route.def scripts/power_sources.py
-	python3 scripts/power_sources.py $< -o signoff/$(DESIGN).bumps.toml
+	python3 scripts/power_sources.py $< -o signoff/$(LAYOUT_NAME).bumps.toml
 
 # Hand-off views: a timing model at each corner, each in a session of its own, and the abstract,
 # parasitics, constraints, netlist and layout, which hold at every corner. Another revision's views
@@ -103,7 +104,7 @@ power-sources: $(PNR_DIR)/5_route.def scripts/power_sources.py
 # would rebuild the base into that folder and synthesize it again at the new period.
 .PHONY: views check-views-fails
 VIEWS_FROM ?= $(PNR_DIR)
-VIEWS_DIR ?= build/views
+VIEWS_DIR ?= $(BUILD)/views
 VIEWS_PERIOD ?= $(CORE_PERIOD)
 VIEWS_CORNERS := slow fast typical
 VIEWS_ENV = PNR_BUILD=$(VIEWS_FROM) VIEWS_DIR=$(VIEWS_DIR) SDC_FUNC=$(FUNC_SDC) CORE_PERIOD=$(VIEWS_PERIOD)
@@ -161,21 +162,50 @@ $(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.def $(FLOW_DESIGN)/picture.tcl
 
 # Sign-off's early checks of constraints and taps on the placed layout
 early: $(PNR_DIR)/3_place.def
-	signoff run signoff/$(DESIGN).toml --early $(PNR_DIR)/3_place.def
+	signoff run signoff/$(LAYOUT_NAME).toml --early $(PNR_DIR)/3_place.def
 
 # Floorplan and scan targets on the placed layout; the second target must see the check fail on a
 # layout that breaks them
+# The compact holds itself to targets of its own, which the floorplan folder gives
+FLOORPLAN_TARGETS := $(wildcard $(FLOW_DESIGN)/floorplan_targets.tcl)
+FLOORPLAN_BAD := tests/cases/$(if $(FLOORPLAN_TARGETS),compact_floorplan_bad,floorplan_bad)
+# The compact's bad layout must fail each of its own targets: a die over the goal, a macro turned by
+# 90 degrees, and a crowded middle strip
+FLOORPLAN_BAD_ITEMS := $(if $(FLOORPLAN_TARGETS),die_area macro_orientation region_density)
+
 check-floorplan: $(PNR_DIR)/3_place.def
-	LAYOUT_DEF=$(PNR_DIR)/3_place.def FLOW_SETTINGS=$(FLOW_DESIGN) $(LAYOUT_VIEWER) scripts/check_floorplan.tcl
+	LAYOUT_DEF=$(PNR_DIR)/3_place.def FLOW_SETTINGS=$(FLOW_DESIGN) FLOORPLAN_TARGETS=$(FLOORPLAN_TARGETS) \
+		$(LAYOUT_VIEWER) scripts/check_floorplan.tcl
 
 check-floorplan-fails:
 	@mkdir -p $(PNR_DIR)
-	@if LAYOUT_DEF=tests/cases/floorplan_bad/layout.def FLOW_SETTINGS=tests/cases/floorplan_bad $(LAYOUT_VIEWER) \
+	@if LAYOUT_DEF=$(FLOORPLAN_BAD)/layout.def FLOW_SETTINGS=$(FLOORPLAN_BAD) FLOORPLAN_TARGETS=$(FLOORPLAN_TARGETS) $(LAYOUT_VIEWER) \
 		scripts/check_floorplan.tcl > $(PNR_DIR)/check_bad.log 2>&1; then \
 		cat $(PNR_DIR)/check_bad.log; echo "check_floorplan passed a layout that breaks the floorplan"; exit 1; \
-	else \
-		grep FAIL $(PNR_DIR)/check_bad.log; echo "check_floorplan failed the bad layout, as it must"; \
-	fi
+	fi; \
+	grep FAIL $(PNR_DIR)/check_bad.log; \
+	missed=""; \
+	for item in $(FLOORPLAN_BAD_ITEMS); do grep -q "^FAIL $$item " $(PNR_DIR)/check_bad.log || missed="$$missed $$item"; done; \
+	if [ -n "$$missed" ]; then echo "check_floorplan did not fail:$$missed"; exit 1; fi; \
+	echo "check_floorplan failed the bad layout, as it must"
+
+# The routed layout timed at another period on its extracted parasitics, in both modes at SS and FF.
+# The compact is closed at 625 ps and timed at the base's 652 ps too, which a die of the slower memory
+# bin runs it at.
+.PHONY: timing-652
+PERIOD_TIMING_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl eco_timing.tcl)
+
+timing-652: $(PNR_DIR)/timing_652/failing.tsv
+	@grep -q '^0 failing endpoints' $(PNR_DIR)/timing_652/summary.txt \
+		|| { echo "timing-652: the layout misses 652 ps"; exit 1; }
+
+$(PNR_DIR)/timing_%/failing.tsv: $(PNR_DIR)/route.sha $(PNR_DIR)/5_route.odb $(PERIOD_TIMING_SCRIPTS) scripts/eco_paths.py
+	@mkdir -p $(@D)
+	PNR_BUILD=$(PNR_DIR) ECO_REPORT_DIR=$(@D) CORE_PERIOD=$* SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) \
+		$(PNR) $(FLOW_DESIGN)/eco_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
+	grep -E '^ECO timing: ' $(@D)/timing.log
+	python3 scripts/eco_paths.py $@ > $(@D)/summary.txt
+	cat $(@D)/summary.txt
 
 # Routed layout: macros, supplies, unrouted nets, and router markers and slack that signoff/pending
 # doesn't list. The second target must see the check fail on a small layout that breaks each of them.
