@@ -65,6 +65,15 @@ set pin_sides {
   scan_* bottom
   test_mode bottom
 }
+set orientations {R0 MY}
+set die_area_limit ""
+set region_density_limit ""
+set pin_pitch_tracks ""
+
+# A layout with targets of its own, such as the compact derivative, sets them in a file
+if {[info exists ::env(FLOORPLAN_TARGETS)] && $::env(FLOORPLAN_TARGETS) ne ""} {
+  source $::env(FLOORPLAN_TARGETS)
+}
 
 # Outline and utilization
 set die [$block getDieArea]
@@ -72,6 +81,10 @@ set core [$block getCoreArea]
 set aspect [expr {double([$die dx]) / [$die dy]}]
 result [expr {abs($aspect / $aspect_target - 1) < 0.002}] outline \
   [format "die %.2f x %.2f um, aspect %.4f" [um [$die dx]] [um [$die dy]] $aspect]
+if {$die_area_limit ne ""} {
+  set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+  result [expr {$die_area <= $die_area_limit}] die_area [format "%.1f um2, at most %.0f" $die_area $die_area_limit]
+}
 
 set cell_area 0.0
 set macro_area 0.0
@@ -109,12 +122,13 @@ foreach inst $macros {
   set orientation [$inst getOrient]
   set b [box $inst]
   lassign $b x0 y0 x1 y1
-  if {$orientation ni {R0 MY}} {
+  if {$orientation ni $orientations} {
     puts "     [name $inst] is $orientation"
     incr turned
     continue
   }
-  set facing [expr {$orientation eq "R0" ? [list [expr {$x0 - $pin_channel}] $y0 $x0 $y1] : [list $x1 $y0 [expr {$x1 + $pin_channel}] $y1]}]
+  # Pins on the left edge in R0 and MX, on the right edge in MY and R180
+  set facing [expr {$orientation in {R0 MX} ? [list [expr {$x0 - $pin_channel}] $y0 $x0 $y1] : [list $x1 $y0 [expr {$x1 + $pin_channel}] $y1]}]
   set blocked [expr {![overlaps $facing $core_box] || [lindex $facing 0] < [lindex $core_box 0] || [lindex $facing 2] > [lindex $core_box 2]}]
   foreach other $macros {
     if {$other ne $inst && [overlaps $facing [box $other]]} {
@@ -126,7 +140,7 @@ foreach inst $macros {
     incr facing_macro
   }
 }
-result [expr {$turned == 0}] macro_orientation "$turned macros neither R0 nor MY"
+result [expr {$turned == 0}] macro_orientation "$turned macros outside [join $orientations {, }]"
 result [expr {$facing_macro == 0}] macro_pins "$facing_macro upright macros without a free channel beside their pins"
 
 set macro_boxes [lmap inst $macros {
@@ -189,6 +203,39 @@ foreach engine [lsort -integer -unique [concat [dict keys $west] [dict keys $eas
     [format "engine %s: channel %.1f um wide, %.1f%% placed" $engine $width $share]
 }
 
+# Placed density of the middle strip, between the macro rows from the west edge to the east column, and
+# of the east column beyond the last macro
+if {$region_density_limit ne ""} {
+  lassign $core_box cx0 cy0 cx1 cy1
+  set middle_y [expr {($cy0 + $cy1) / 2}]
+  set strip_y0 $cy0
+  set strip_y1 $cy1
+  set column_x0 $cx0
+  foreach inst $macros {
+    lassign [box $inst] x0 y0 x1 y1
+    if {$y1 <= $middle_y} {
+      set strip_y0 [expr {max($strip_y0, $y1)}]
+    } else {
+      set strip_y1 [expr {min($strip_y1, $y0)}]
+    }
+    set column_x0 [expr {max($column_x0, $x1)}]
+  }
+  foreach {region bounds} [list middle_strip [list $cx0 $strip_y0 $column_x0 $strip_y1] east_column [list $column_x0 $cy0 $cx1 $cy1]] {
+    lassign $bounds x0 y0 x1 y1
+    set used 0.0
+    foreach center $centers {
+      lassign $center cx cy area
+      if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+        set used [expr {$used + $area}]
+      }
+    }
+    set region_area [expr {($x1 - $x0) * ($y1 - $y0)}]
+    set share [expr {$region_area > 0 ? 100.0 * $used / $region_area : 100.0}]
+    result [expr {$region_area > 0 && $share <= $region_density_limit}] region_density \
+      [format "%s %.1f x %.1f um, %.1f%% placed" $region [expr {$x1 - $x0}] [expr {$y1 - $y0}] $share]
+  }
+}
+
 # Pins on their edges
 set misplaced 0
 foreach bterm [$block getBTerms] {
@@ -221,6 +268,67 @@ foreach bterm [$block getBTerms] {
   }
 }
 result [expr {$misplaced == 0}] pin_side "$misplaced ports off their edge"
+
+# Pin spacing: pins on one layer along one edge stand at least the given number of that layer's tracks
+# apart, and the operand pins lie between the macros at the west edge
+if {$pin_pitch_tracks ne ""} {
+  set tech [[ord::get_db] getTech]
+  set edge_pins {}
+  lassign [box $die] dx0 dy0 dx1 dy1
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pin [$bterm getBPins] {
+      foreach shape [$pin getBoxes] {
+        set layer [$shape getTechLayer]
+        lassign [lmap value [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] {um $value}] x0 y0 x1 y1
+        if {$x0 <= $dx0 || $x1 >= $dx1} {
+          set edge [expr {$x0 <= $dx0 ? "left" : "right"}]
+          set position [expr {($y0 + $y1) / 2}]
+        } else {
+          set edge [expr {$y0 <= $dy0 ? "bottom" : "top"}]
+          set position [expr {($x0 + $x1) / 2}]
+        }
+        dict lappend edge_pins "$edge [$layer getName]" [list $position [$bterm getName]]
+      }
+    }
+  }
+  set crowded 0
+  dict for {key pins} $edge_pins {
+    set layer [$tech findLayer [lindex $key 1]]
+    set least [expr {$pin_pitch_tracks * [um [$layer getPitch]] - 0.001}]
+    set pins [lsort -real -index 0 $pins]
+    for {set i 1} {$i < [llength $pins]} {incr i} {
+      if {[lindex $pins $i 0] - [lindex $pins [expr {$i - 1}] 0] < $least} {
+        if {$crowded < 5} {
+          puts "     [lindex $pins $i 1] is closer than $pin_pitch_tracks tracks to [lindex $pins [expr {$i - 1}] 1]"
+        }
+        incr crowded
+      }
+    }
+  }
+  result [expr {$crowded == 0}] pin_spacing "$crowded pins closer than $pin_pitch_tracks tracks to the one before"
+
+  set beside_macro 0
+  set op_pins 0
+  foreach bterm [$block getBTerms] {
+    if {![string match op_* [$bterm getName]]} {
+      continue
+    }
+    incr op_pins
+    foreach pin [$bterm getBPins] {
+      lassign [box $pin] - y0 - y1
+      foreach inst $macros {
+        lassign [box $inst] mx0 my0 mx1 my1
+        if {$mx0 <= [lindex $core_box 0] + 1.0 && $y1 > $my0 && $y0 < $my1} {
+          incr beside_macro
+        }
+      }
+    }
+  }
+  result [expr {$op_pins > 0 && $beside_macro == 0}] op_pins "$beside_macro of $op_pins operand pins beside a macro at the west edge"
+}
 
 # Routing layers: the flow's settings and the pins stay at or under the top signal layer
 set tech [[ord::get_db] getTech]
@@ -387,7 +495,7 @@ proc scan_successors {net} {
       set master [[$inst getMaster] getName]
       if {[[$iterm getMTerm] getName] eq "SI"} {
         lappend found flop $inst
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      } elseif {[regexp {^(BUF|INV|HB|CKINV|CKBUF)} $master]} {
         foreach out [$inst getITerms] {
           if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
             lappend nets [$out getNet]
