@@ -1,0 +1,3 @@
+# The base's script
+
+source [file join [file dirname [file dirname [info script]]] scutum_spgemm cts.tcl]
