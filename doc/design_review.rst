@@ -4,7 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it and were given only the
 requirements and the plan. Each finding below is a case worked through the plan that failed, the fix
 now in the specification, and the test or run that covers it. A second set of cases (S1 to S4) came
-from a later reading of the plan and the requirements.
+from a later reading of the plan and the requirements. The plan's compact derivative was reviewed the
+same way before its layout began (R20 to R25).
 
 .. list-table::
    :header-rows: 1
@@ -151,3 +152,51 @@ from a later reading of the plan and the requirements.
      - The loader records op_tlast and discards only when it has not been accepted; otherwise op_tready
        stays low until the next START.
      - bench run test=error_after_tlast
+   * - R20
+     - The base's arrangement shrunk into the compact core: its west region (85.80 um with the spine)
+       and three engines at the least channel of 29.16 um (189.96 um) left 2.88 um of width. An
+       engine's 1,628 um2 of placed cells then filled its channel and spill to 59% (55% needs 31.4 um
+       channels), and the packer (about 407 um2) and the register block (about 713 um2) had no column.
+     - serious
+     - The operand banks are stacked two high, so the west region is 49.92 um, the packer column keeps
+       10.8 um and each engine channel is 38.48 um, with the engine's cells at about 50% and no spill.
+     - the compact's floorplan check, which reports the placed density of each engine channel, the
+       middle strip and the east column against 55%; run 20
+   * - R21
+     - With the engines spilling into a 39.42 um middle strip, the multipliers, sorter and distributor
+       (about 4,030 um2) sat at 69% against 49% in the base, with 708 horizontal M4 and M6 tracks between
+       the spill zones against 1,151.
+     - serious
+     - The R20 arrangement removes the spill, so the strip from the west edge to the packer column holds
+       the loader to the distributor at about 51%. Each candidate placement is judged by global-route
+       overflow and placed density per region before any detailed route.
+     - run 20, one section for each arrangement tried, with its overflow, congestion map and densities
+   * - R22
+     - A compact tile closed at 652 ps could not serve a 9.6 Gb/s die: the base's +20.2 ps at 652 ps is
+       about -6.8 ps at 625 ps on the same paths.
+     - serious
+     - The compact is synthesized and closed at 625 ps (its locked limits set core_clk at 0.625 ns), and
+       its routed layout is also timed at 652 ps.
+     - the compact's whole sign-off run at 625 ps (run 21), and make compact-timing-652 in both modes
+       at SS and FF
+   * - R23
+     - Three engines at 29.16 um were given as 190.08 um wide instead of 189.96 um.
+     - minor
+     - Corrected in the plan.
+     - none needed
+   * - R24
+     - The plan put the pins on M4 to M7, but only M4 and M6 run east to west, and with stacked operand
+       banks the op_* pins have only the west edge between the stacks.
+     - minor
+     - op_* stands on M4 and M6 between the stacks, where its 291 pins fit on every second track (about
+       718 places).
+     - the compact's floorplan check: pin edges, pins on one layer at least two tracks apart, and no
+       operand pin beside a macro
+   * - R25
+     - The floorplan check expected the base's R0 and MY orientations and its 58% utilization, while
+       the compact allows MX and R180 and fills its core to 64.5%.
+     - minor
+     - The compact's check reads targets of its own (orientations, die area, utilization, region
+       densities, pin spacing), and the base's check is unchanged.
+     - make compact-check-floorplan, and make compact-check-floorplan-fails on a layout that breaks
+       the die area, the orientations and the middle strip's density

@@ -286,3 +286,102 @@ The port budgets are the specification's: operand inputs arrive at 50% of the co
 leaves at 50%, result outputs at 40% and res_tready arrives at 40%, AHB-Lite inputs at 560 ps and outputs
 at 625 ps of the fabric period. Every port is driven by BUFx4_ASAP7_75t_R and loaded with 5 fF. Every
 port-facing path therefore has one register at the port and little logic.
+
+Compact derivative
+------------------
+
+Die cost counts this engine 64 times, so the first derivative after release 1.0 is the same block in a
+smaller outline. It is a new layout of the frozen RTL (commit 9d0aba4), synthesized and closed at
+625 ps, so that one compact tile serves dies with either memory bin. At 652 ps every setup requirement
+of the same layout is looser, because the port budgets are shares of the period, and hold does not
+change, so the routed compact is also timed at 652 ps. Its constraints, modes, port budgets, Vt cap,
+IR limit and layers are the base's. Its outline, macro arrangement, pin spread and strap count differ,
+and its clock tree is built afresh. The base and the ECO revision are unchanged, and their stages are
+not touched by the compact's, which live in flow/scutum_spgemm_compact and build/compact.
+
+Outline
+~~~~~~~
+
+The goal is 90% of the base's die, at most 60,410 um2. The die stays 4:3 with u a whole number of
+rows (0.27 um), and the floorplan script takes the largest such u within the goal: u = 70.74 um, a die
+of 282.96 x 212.22 um (60,050 um2) and, with 2.16 um margins, a core of 278.64 x 207.90 um
+(57,929 um2). The scan-inserted netlist of the 625 ps synthesis has 16,340 um2 of cells, so cells and
+macros fill 64.6% of that core, against 57.6% in the base. The script stops above 66%, where the engine
+channels could no longer hold their cells at 55%.
+
+Arrangement
+~~~~~~~~~~~
+
+The base's arrangement does not shrink into this core. Its west region (81.48 um and a 4.32 um spine)
+and three engines at the least channel of 29.16 um (189.96 um) leave 2.88 um of width, against 19.08 um
+in the base. The packer column would go, and each engine would spill into a middle strip that is only
+39.42 um high. The compact therefore stacks the operand banks two high, as the run banks are. Each
+operand set fills three columns of two banks: the A banks in a facing pair (columns 0 and 1, MY and R0,
+across a 9.72 um channel) and the B banks in a third column (MY) whose pins face a channel of its own
+that opens into the spine. Set 0 lies in the north macro rows and set 1 in the south ones. A banks 0
+and 1 are the outer banks of columns 0 and 1, A banks 2 and 3 the inner ones, and B bank 0 is outer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Base
+     - Compact
+   * - core width, height
+     - 294.84, 220.05 um
+     - 278.64, 207.90 um
+   * - west operand region and spine
+     - 81.48 + 4.32 um
+     - 45.60 + 4.32 um (3 x 8.36 + 2 x 9.72 + 1.08)
+   * - engine channel, engine pitch
+     - 31.92, 66.44 um
+     - 38.48, 73.00 um
+   * - packer column at the east edge
+     - 10.8 um
+     - 10.8 um
+   * - four macro rows, middle strip
+     - 168.48, 51.57 um
+     - 168.48, 39.42 um (about 36 um between the banks, which stand a few rows in to meet the tracks)
+   * - engine cells in their channel (about 1,630 um2)
+     - 54% with 10 um of spill
+     - about 50%, no spill
+   * - middle strip, loader to distributor
+     - about 49%
+     - about 52%
+
+Every macro stands in R0, MY, MX or R180, since the pins lie on M4 along one 42 um edge; the layout
+uses R0 and MY only. A stacked pair is placed from the core edge inwards: the outer bank moves in by
+whole rows until its pins meet the M4 tracks, and the inner one goes a macro row further in from where
+the outer one ended. The engines stand three along each long edge at a pitch of 73.00 um, each with its
+four run banks either side of a 38.48 um channel. Each engine's logic is fenced into its own channel,
+with no mouth in the middle strip, and the packer into the 10.8 um column at the east edge. The
+loader and the pair generator lie in the west end of the middle strip and in the operand channels, the
+multipliers, sorter and distributor in the rest of the strip.
+
+The plan put the register block in the east column beside the packer. Laid out that way, global
+routing overflowed by 270 tracks in the column's south half, where the register block, the AHB-Lite
+wires from the south-east corner and the packer met. The register block and the sequencer therefore
+lie in the south operand channels as in the base, with the AHB-Lite pins under them, and the east
+column holds the packer alone (run 20).
+
+Pins
+~~~~
+
+Only M4 and M6 run east to west among the signal layers. The op_* pins stand on the west edge between
+the operand stacks, where the 291 pins fit on every second M4 and M6 track (about 700 places). The
+res_* pins (579) spread over the east edge beside the packer column. AHB-Lite, irq, fabric_clk,
+fabric_rst_n and scan chain 15 stand on the south edge under the operand region. core_clk, core_rst_n,
+scan_en and test_mode stand at the foot of the spine, and chains 0 to 14 under their slices of the core,
+as in the base. The floorplan check holds pins on one layer and edge at least two tracks apart and
+finds no operand pin beside a macro.
+
+Grid and clocking
+~~~~~~~~~~~~~~~~~
+
+The grid is the base's script on the compact's macro positions: the same layers, widths and straps per
+um, M7 and M8 at half pitch over the engines, and M9 every 40 um under the assumed bumps, so it carries
+fewer straps. The feed points for sign-off come from the compact's own routed grid. Power density rises
+by about 12% at the same clock and by 4% more at 625 ps, so the drop estimate rises from the base's
+0.97% to about 1.1 to 1.2%, against the 2.5% limit. The clock tree has the base's structure and targets
+and is built on the compact's placement. The compact runs the released testbench unchanged; its
+function is the RTL's, so its merge rate is the base's.
