@@ -113,7 +113,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: check check-model check-function
 check: check-model check-function xprop place check-floorplan check-floorplan-fails eq early check-route \
-	check-route-fails check-vt check-vt-fails check-scan check-scan-fails check-views-fails check-frozen-fails
+	check-route-fails check-vt check-vt-fails check-scan check-scan-fails check-views-fails check-frozen-fails \
+	compact-check-floorplan-fails
 
 check-model:
 	python3 -m pytest tests/model -q
@@ -194,4 +195,11 @@ runs/layout_placed.png: $(PNR_DIR)/3_place.png
 	convert $< -resize 640x -colors 64 $@
 
 runs/layout_routed.png: $(PNR_DIR)/5_route.png
+	convert $< -resize 640x -colors 64 $@
+
+# The compact derivative's pictures, from its own folder
+runs/compact_routed.png: build/compact/pnr/5_route.png
+	convert $< -resize 640x -colors 64 $@
+
+runs/compact_congestion.png: build/compact/pnr/5_1_groute.png
 	convert $< -resize 640x -colors 64 $@

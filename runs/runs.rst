@@ -179,3 +179,30 @@ cells plus macros.
      - as run 17
      - 0
      - as run 17
+   * - 20 compact, arrangement A (the plan's: register block in the east column)
+     - working tree before ea79256
+     - global route
+     - +14.2 at 625 ps
+     - not recorded
+     - +6.4
+     - 270 tracks (77 horizontal, 193 vertical)
+     - not routed
+     - 39,263 (18,196 cells, 21,067 macros)
+   * - 20 compact, arrangement B (register block in the south operand channels)
+     - working tree before ea79256
+     - global route
+     - +5.4 at 625 ps
+     - not recorded
+     - +5.2
+     - 42 tracks
+     - not routed
+     - 39,320
+   * - 20 compact, arrangement C (operand pins between the stacks as placed)
+     - ea79256
+     - detailed route
+     - +2.0 at 625 ps
+     - 0
+     - +7.5
+     - 46 tracks at global route
+     - 0
+     - 39,190 routed (18,123 cells, 21,067 macros)
