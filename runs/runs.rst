@@ -206,3 +206,12 @@ cells plus macros.
      - 46 tracks at global route
      - 0
      - 39,190 routed (18,123 cells, 21,067 macros)
+   * - 21 compact, make signoff-compact, --record
+     - ef9169d
+     - sign-off, PASS (28 checks); our own check-model failed for want of pytest on the machine
+     - +16.9 at 625 ps (sign-off); +15.5 at 652 ps (flow)
+     - 0
+     - +7.6 (sign-off)
+     - as run 20 C
+     - 0
+     - 38,909 (17,842 cells, 21,067 macros)

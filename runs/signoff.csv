@@ -14,6 +14,21 @@ scutum_spgemm,setup_slack_ns,0.020165
 scutum_spgemm,synth_cells,88062
 scutum_spgemm,timed_endpoints,119000
 scutum_spgemm,wire_length_um,868969
+scutum_spgemm_compact,bench_cycles,32246
+scutum_spgemm_compact,bench_merge_rate,5.54
+scutum_spgemm_compact,cell_area_um2,17841.9
+scutum_spgemm_compact,core_area_um2,57929.3
+scutum_spgemm_compact,die_area_um2,60049.8
+scutum_spgemm_compact,excepted_endpoints,6613
+scutum_spgemm_compact,exceptions,22
+scutum_spgemm_compact,hold_slack_ns,0.007592
+scutum_spgemm_compact,max_delays_ns,9.375
+scutum_spgemm_compact,period_ns,0.625
+scutum_spgemm_compact,power_mw,193.62
+scutum_spgemm_compact,setup_slack_ns,0.016873
+scutum_spgemm_compact,synth_cells,87676
+scutum_spgemm_compact,timed_endpoints,119000
+scutum_spgemm_compact,wire_length_um,937965
 scutum_spgemm_eco,bench_cycles,32246
 scutum_spgemm_eco,bench_merge_rate,5.54
 scutum_spgemm_eco,cell_area_um2,17655.7
