@@ -2,7 +2,8 @@ Integration notes
 =================
 
 Scutum-SPGEMM is hardened flat and placed 64 times on the die. These notes give what the die must
-provide around each copy, and what the hand-off views model, for both revisions of the block.
+provide around each copy, and what the hand-off views model, for both revisions of the block and for
+its compact derivative.
 
 Revisions
 ---------
@@ -25,10 +26,18 @@ tree and outline; the ECO revision differs only in cell sizes, threshold voltage
      - 625 ps (1.600 GHz)
      - build/eco1, from make eco on the base's routed database
      - build/views_eco (make eco-views)
+   * - compact
+     - 625 ps, also timed at 652 ps
+     - build/compact/pnr, from make compact-route
+     - build/compact/views (make compact-views)
 
 The ECO round added 483 cells (hold buffers) and resized 101, and moved one resized cell; every other
 cell is where the base has it. A die that was laid out against the base's views needs no change to
 its grid, bumps or pin plan for the ECO revision; its timing at 625 ps uses the ECO views.
+
+The compact derivative is a different layout of the same RTL in a smaller outline, with its own pin
+plan, grid and clock tree, so a die laid out for the base needs a new floorplan for it. Its section
+below gives what differs.
 
 Clocks and resets
 -----------------
@@ -167,6 +176,101 @@ Not checked
   read that hold a few picoseconds worse than the block alone does, and the base leaves little room
   for it. The die should check those inputs on the base first.
 - Sign-off has no antenna rules for this kit.
+
+Compact derivative
+------------------
+
+The compact tile is 282.96 x 212.22 um (60,050 um2, 89.5% of the base's die), 4:3 like the base. It is
+closed at 625 ps, and the flow's timer finds no failing endpoint at 652 ps either (setup +15.5 ps at
+SS, hold +7.5 ps at FF, both modes), so one tile serves dies with either memory bin. A die at 652 ps
+uses the same views; their arcs do not depend on the period, and only the SDC (written at 625 ps) and
+the port budgets, which are shares of the period, change. Figures are from run 21.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Position from the die's lower left corner
+     - Layers
+   * - op_* (291)
+     - west
+     - y 87.4 to 123.1 um, between the operand banks
+     - M4, M6
+   * - res_* (579)
+     - east
+     - y 44.4 to 122.2 um
+     - M4, M6
+   * - ahb_*, irq, fabric_clk, fabric_rst_n, scan_in[15], scan_out[15]
+     - south
+     - x 2.2 to 47.6 um, under the operand region
+     - M5, M7
+   * - core_clk, core_rst_n, scan_en, test_mode
+     - south
+     - x 47.8 to 52.0 um, at the foot of the spine
+     - M5, M7
+   * - scan_in[0:14], scan_out[0:14]
+     - south
+     - under each chain's slice of the core
+     - M5
+
+The supply pins are the M8 and M9 straps of its own grid, as in the base, with 7 VDD and 7 VSS straps
+on M9 at a 40 um pitch. The IR-drop figure assumes the same bumps as the base's on that pitch, fed at
+175 VDD and 140 VSS points (signoff/scutum_spgemm_compact.bumps.toml, from make compact-power-sources):
+1.21% (8.5 mV) on VSS and 1.08% on VDD. The higher figure than the base's follows from about 17% more
+power density.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mean arrival at the registers
+     - SS
+     - TT
+     - FF
+     - Spread at SS
+   * - core_clk
+     - 333 ps
+     - 250 ps
+     - 204 ps
+     - 24.2 ps (port registers within 10.4 ps of the mean)
+   * - fabric_clk
+     - 189 ps
+     - 138 ps
+     - 109 ps
+     -
+
+The port timing that its views model is the base's at 625 ps: operand inputs and op_tready at
+312.5 ps, the result stream at 250 ps, AHB-Lite at 560 and 625 ps, with the same drivers and loads.
+The reset arcs, from the views' sessions, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+     - Bound at 625 ps
+   * - core_rst_n to op_tready
+     - 177.8 ps
+     - 136.7 ps
+     - 114.1 ps
+     - 312.5 ps
+   * - core_rst_n to res_tvalid
+     - 237.9 ps
+     - 177.8 ps
+     - 143.6 ps
+     - 375.0 ps
+   * - fabric_rst_n to irq
+     - 171.1 ps
+     - 114.4 ps
+     - 82.5 ps
+     - 625.0 ps
+
+Power on the sign-off workload at 625 ps, at TT, is 193.6 mW (macros 120.6 mW, clock 31.2 mW, leakage
+0.22 mW), an estimate on the same grounds as the base's. Hold at FF is 7.6 ps, so a die that times
+the compact flat keeps some margin at its worst inputs. The compact has been signed off (run 21) but
+not yet released: release 1.1 needs one release run of all three configurations.
 
 Software
 --------

@@ -7,7 +7,9 @@ AXI4-Stream, eight multiplier lanes form exact FP32 products, a bitonic sorter a
 distributor hand them to six merge engines, and each engine merges its row band's runs with an FP32
 adder in a fixed order. The tile leaves on a 512-bit AXI4-Stream, and AHB-Lite registers start jobs
 and report them. The block is built flat in ASAP7 with 36 SRAM macros, closed at 652 ps on the core
-clock, and then taken to 625 ps by timing ECO on the routed database.
+clock, and then taken to 625 ps by timing ECO on the routed database. A compact derivative lays the
+same RTL out afresh at 625 ps in a die of 89.5% of the base's area, so that one tile serves dies
+with either memory bin.
 
 ![Routed layout](runs/layout_routed.png)
 
@@ -17,31 +19,37 @@ each (29 and 30 checks, none pending), and every check of our own passed (run 17
 The same command, repeated from a clean checkout of 13d0f71 on a replaced machine, passed again with
 every recorded figure equal (run 19).
 
+The compact derivative is signed off at 625 ps: `make signoff-compact` gave SIGNOFF PASS (28 checks)
+on the layout of commit ea79256 in a die of 282.96 x 212.22 um (60,050 um2), and every check of our
+own passed but one that the machine could not run (run 21). Release 1.1, one release run of all three
+configurations from a clean checkout, has not been made yet.
+
 ## Targets and results
 
 Every figure is from run 17: sign-off's whole runs of both configurations in `make signoff
 SIGNOFF_FLAGS=--release` from a clean checkout of 1f1673b, and our own checks in the same command.
-Both routed layouts are identical to those of runs 13 and 16.
+Both routed layouts are identical to those of runs 13 and 16. The compact's column is from its own
+sign-off run (run 21); its routed layout is pictured in runs/compact_routed.png.
 
-| Target | Specification | Base, 652 ps | ECO round 1, 625 ps |
-|---|---|---|---|
-| core clock period, func | 652 ps, then 625 ps | met: setup +20.2 ps at SS, +111.7 at TT, +159.9 at FF | met: setup +8.9 ps at SS, +98.5 at TT, +145.1 at FF |
-| hold, func | slack >= 0 at SS and FF | +22.1 ps at SS, +13.1 at TT, +1.9 at FF | +24.9 ps at SS, +15.2 at TT, +8.1 at FF |
-| scan shift mode, 5 ns | setup and hold >= 0 | setup +2108.8 ps at SS, hold +1.9 ps at FF | setup +2108.8 ps at SS, hold +8.1 ps at FF |
-| clock tree | slew at most 60 ps at TT; port registers within 5% or 30 ps of the mean | slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps (core_clk, SS) | the base's tree, unchanged: slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps |
-| router violations, DRC, LVS | none | 0; DRC 0 markers in rules that stock blocks pass (138 of 690 windows; 169,516 markers in the 15 rules that stock blocks break); LVS passes | 0; DRC 0 (138 windows; 169,529 stock markers); LVS passes |
-| static IR drop | 2.5% per rail | 0.97% (6.8 mV), fed at 210 VDD and 200 VSS points under the bumps | 1.00% (7.0 mV), at the same points |
-| power (estimate: typical-only memory views) | macros 24 x 4 + 12 x 2 = 120 mW | 185.9 mW at TT on the workload, of which macros 120.5, clock 25.7, leakage 0.18 | 188.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 26.7, leakage 0.18 |
-| SLVT share (make check-vt) | at most 35%, base at or under about 25% | 10.4% of 99,822 standard cells | 10.3% of 100,305 |
-| ECO changes | under 4% of the base's cells added or moved | | 483 added, 1 moved: 484, against at most 3,992 (4% of 99,822); 101 resized |
-| frozen design | RTL, logic, macros, pins, grid, clock tree, outline | | sign-off's frozen check and make check-frozen pass; equivalent to the RTL |
-| utilization, outline | 58%, 4:3, fixed at RTL freeze | 58% of the scan-inserted netlist in a die of 299.16 x 224.37 um (67,122.5 um2); 60.1% routed | the same outline |
-| merge rate, sustained workload | at least 5.4 triples per pass cycle | 5.54 | the same RTL |
-| synthesized cells | about 80,000 planned, ceiling 160,000 | 88,062 (27,555 flip-flops), 99,822 placed with scan, tree and repair | 100,305 placed, 60.2% routed |
-| macros | 36 | 36 (12 fakeram7_256x32, 24 fakeram_256x64) | the same 36, in the same places |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | the same RTL |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; a second draw (seed 7) 28 of 30, 18 of 20 (run 05) | the same RTL |
-| equivalence, gate-level simulation, scan chains | proved; bench passes on both netlists; every chain shifts | EQUIVALENT; gatesim 24 of 24; 16 of 16 chains | EQUIVALENT (make eco-eq and sign-off's equiv); gatesim 24 of 24; 16 of 16 chains (make eco-check-scan) |
+| Target | Specification | Base, 652 ps | ECO round 1, 625 ps | Compact, 625 ps (run 21) |
+|---|---|---|---|---|
+| core clock period, func | 652 ps, then 625 ps | met: setup +20.2 ps at SS, +111.7 at TT, +159.9 at FF | met: setup +8.9 ps at SS, +98.5 at TT, +145.1 at FF | met: setup +16.9 ps at SS, +104.8 at TT, +144.0 at FF; at 652 ps +15.5 at SS (flow's timer) |
+| hold, func | slack >= 0 at SS and FF | +22.1 ps at SS, +13.1 at TT, +1.9 at FF | +24.9 ps at SS, +15.2 at TT, +8.1 at FF | +21.9 ps at SS, +12.8 at TT, +7.6 at FF |
+| scan shift mode, 5 ns | setup and hold >= 0 | setup +2108.8 ps at SS, hold +1.9 ps at FF | setup +2108.8 ps at SS, hold +8.1 ps at FF | setup +2164.0 ps at SS, hold +7.6 ps at FF |
+| clock tree | slew at most 60 ps at TT; port registers within 5% or 30 ps of the mean | slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps (core_clk, SS) | the base's tree, unchanged: slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps | its own tree: slew 27.1 ps, skew 24.2 ps, port skew 10.4 ps, latency 333 ps |
+| router violations, DRC, LVS | none | 0; DRC 0 markers in rules that stock blocks pass (138 of 690 windows; 169,516 markers in the 15 rules that stock blocks break); LVS passes | 0; DRC 0 (138 windows; 169,529 stock markers); LVS passes | 0; DRC 0 (128 of 638 windows; 167,050 stock markers); LVS passes |
+| static IR drop | 2.5% per rail | 0.97% (6.8 mV), fed at 210 VDD and 200 VSS points under the bumps | 1.00% (7.0 mV), at the same points | 1.21% (8.5 mV), fed at 175 VDD and 140 VSS points |
+| power (estimate: typical-only memory views) | macros 24 x 4 + 12 x 2 = 120 mW | 185.9 mW at TT on the workload, of which macros 120.5, clock 25.7, leakage 0.18 | 188.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 26.7, leakage 0.18 | 193.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 31.2, leakage 0.22 |
+| SLVT share (make check-vt) | at most 35%, base at or under about 25% | 10.4% of 99,822 standard cells | 10.3% of 100,305 | 13.2% of 100,650 |
+| ECO changes | under 4% of the base's cells added or moved | | 483 added, 1 moved: 484, against at most 3,992 (4% of 99,822); 101 resized |  |
+| frozen design | RTL, logic, macros, pins, grid, clock tree, outline | | sign-off's frozen check and make check-frozen pass; equivalent to the RTL | a new layout of the frozen RTL (9d0aba4) |
+| utilization, outline | 58%, 4:3, fixed at RTL freeze | 58% of the scan-inserted netlist in a die of 299.16 x 224.37 um (67,122.5 um2); 60.1% routed | the same outline | 64.6% of the scan-inserted netlist in a die of 282.96 x 212.22 um (60,049.8 um2, at most 60,410); 67.7% routed |
+| merge rate, sustained workload | at least 5.4 triples per pass cycle | 5.54 | the same RTL | 5.54 |
+| synthesized cells | about 80,000 planned, ceiling 160,000 | 88,062 (27,555 flip-flops), 99,822 placed with scan, tree and repair | 100,305 placed, 60.2% routed | 87,676 at 625 ps (27,555 flip-flops), 100,650 placed |
+| macros | 36 | 36 (12 fakeram7_256x32, 24 fakeram_256x64) | the same 36, in the same places | the same 36, stacked two high in the west |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | the same RTL | 99.6% of lines, 99.1% of branches |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; a second draw (seed 7) 28 of 30, 18 of 20 (run 05) | the same RTL | 27 of 30, 19 of 20 (the same draw) |
+| equivalence, gate-level simulation, scan chains | proved; bench passes on both netlists; every chain shifts | EQUIVALENT; gatesim 24 of 24; 16 of 16 chains | EQUIVALENT (make eco-eq and sign-off's equiv); gatesim 24 of 24; 16 of 16 chains (make eco-check-scan) | EQUIVALENT; gatesim 24 of 24; 16 of 16 chains |
 
 ## Revisions
 
@@ -49,11 +57,12 @@ Git tags do not come through to the landed branch, so the table names each revis
 tags are kept in the repository as well.
 
 | Revision | Commit | Tag | What it is |
-|---|---|---|---|
+|---|---|---|---|---|
 | RTL freeze | 9d0aba4 | rtl-freeze | the RTL of both revisions; nothing under rtl/ has changed since |
 | base, 652 ps | 6f53dbf | base-652 | the layout that `make signoff-base` builds and signs off (run 13) |
 | ECO round 1, 625 ps | c14533e | eco-round1 | `make eco` on the base's routed database (run 15); the ECO revision |
 | release 1.0 | 1f1673b | v1.0 | both revisions signed off by one `make signoff` from a clean checkout, with the release bars (run 17) |
+| compact, 625 ps | ea79256 | | the compact derivative's layout, signed off by `make signoff-compact` (run 21, at 5a39d3d) |
 
 ## Building and checking
 
@@ -74,19 +83,20 @@ their inputs changes, and `build/` holds every result.
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC |
 | `make eco`, `make eco-timing` | the timing ECO rounds at 625 ps on the base's routed database into `build/eco1/`, and the failing endpoints at 625 ps of the base (`build/eco0/`) and of each round |
 | `make eco-gds`, `make eco-views`, `make eco-eq`, `make eco-checks` | the ECO revision's GDS, views (`build/views_eco/`), equivalence, and our own checks: routed layout, SLVT share, scan chains, and `check-frozen` (supply wires, vias, pins and macros against the base) |
-| `make signoff` | both revisions: `make signoff-base` (everything to GDS and the views, the sign-off command, every check of our own) and then `make signoff-eco` (the rounds, their GDS and views, sign-off of the ECO configuration, and the ECO's own checks); `SIGNOFF_FLAGS=--release` makes it the release run, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, against which a release compares |
+| `make signoff` | every configuration: `make signoff-revisions`, which is `make signoff-base` (everything to GDS and the views, the sign-off command, every check of our own) and then `make signoff-eco` (the rounds, their GDS and views, sign-off of the ECO configuration, and the ECO's own checks), and beside it `make signoff-compact`, whose output goes to build/signoff/scutum_spgemm_compact.make.log; `SIGNOFF_FLAGS=--release` makes it the release run, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, against which a release compares |
 | `make bench`, `make xprop` | the testbench's runs, and the four-state run after reset |
 | `make eq` | equivalence of the last netlist of the flow with the RTL |
 | `make early` | the sign-off command's early checks on the placed layout |
 | `make check-floorplan`, `make check-route`, `make check-vt`, `make check-scan` | the floorplan and scan targets on the placed layout, the routed layout against signoff/pending, the SLVT share, and the scan shift simulation through every chain; each has a `-fails` target that must see it fail, as do the views' own check (`check-views-fails`) and `check-frozen` |
 | `make power-sources` | sign-off's supply feed points under the bumps, from the routed grid |
+| `make compact-TARGET` | any target above for the compact derivative (`LAYOUT=compact`): its synthesis at 625 ps and layout in `build/compact/`, its views, its checks with its own floorplan targets, and `make compact-timing-652`, the routed compact timed at 652 ps; `make signoff-compact` signs it off, and `make signoff` runs it beside the base and the ECO revision |
 
 The project needs the `signoff` command (the sign-off), OpenROAD, Verilator, KLayout, Python 3 with
 NumPy and pytest, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the synthesis,
 place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 which also gives their versions and the step each one runs. Only SIGNOFF PASS from `signoff run
-signoff/scutum_spgemm.toml` (the base) and `signoff run signoff/scutum_spgemm_eco.toml` (the ECO
-revision) is a sign-off.
+signoff/scutum_spgemm.toml` (the base), `signoff run signoff/scutum_spgemm_eco.toml` (the ECO
+revision) and `signoff run signoff/scutum_spgemm_compact.toml` (the compact) is a sign-off.
 
 ## Contents
 
@@ -100,9 +110,9 @@ revision) is a sign-off.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking testbench, and the scan shift testbench of the netlist |
 | `constraints/` | the SDC of each mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts; the compact's own floorplan, macro, pin and placement scripts and floorplan targets in `flow/scutum_spgemm_compact/` |
 | `scripts/` | the GDS merge, the routed-layout gate, the Vt, floorplan, scan, views and frozen-grid checks, the ECO's path report, the feed points |
-| `signoff/` | the sign-off configurations of the base and the ECO revision, their shared settings, the locked limits and the supply feed points; a pending list when an item is open (none is now) |
+| `signoff/` | the sign-off configurations of the base, the ECO revision and the compact, their shared settings, the locked limits and the supply feed points; a pending list when an item is open (none is now) |
 | `runs/` | the runs table, a record of each run that decided something, runs/signoff.csv, and the layout pictures |
 | `tools/` | everything that names a specific tool |
 
@@ -126,3 +136,11 @@ revision) is a sign-off.
   but cannot show the sorter hazard itself.
 - The timing models carry the reset arcs to op_tready, res_tvalid and irq but not their bounds, which
   the top sets (doc/integration.rst).
+- Release 1.1 is not made. The compact is signed off (run 21) with a record written, but has not been
+  through a release run, and no single `make signoff` of all three configurations from a clean
+  checkout has run yet. The base and the ECO revision were rebuilt from a clean checkout of ef9169d
+  (run 22).
+- In the compact, DRC ran on 128 of its 638 windows only, and the register block stands in the south
+  operand channels rather than in the east column that the plan gave it (run 20).
+- `make signoff` does not install pytest, which `.ci/run` does; on a machine without it, check-model
+  fails (run 21).
