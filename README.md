@@ -72,7 +72,7 @@ floorplan, placement, clock tree, global and detailed routing, the equivalence o
 with the RTL, sign-off's early constraint and tap checks, and the project's own checks of the
 floorplan, the routed layout, the SLVT share and the scan chains, and the failing cases of the views
 and frozen-grid checks, each beside a case that it must fail. `.ci/run` installs what these need and
-runs it. The ECO rounds run in `make signoff`, not in CI. Stages are redone only when the content of
+runs it. The ECO rounds and the compact's layout run in `make signoff`, not in CI; CI sees only the compact's floorplan check fail its bad layout. Stages are redone only when the content of
 their inputs changes, and `build/` holds every result.
 
 | Target | What it does |
