@@ -59,4 +59,7 @@ ECO revision
 ------------
 
 The ECO revision's sign-off with the release bars started in the same command once the base's
-checks had ended.
+checks had ended. It had passed lock, bench, coverage, crossings, equiv, frozen and rtl when this
+record was written, and its slower checks (routing takes about 90 minutes) had not ended, so its
+verdict and record check are not part of this run. Its routed DEF is the released one byte for byte,
+so its layout figures are those of run 17, but its record check has not been seen to pass here.

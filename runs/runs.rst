@@ -217,7 +217,7 @@ cells plus macros.
      - 38,909 (17,842 cells, 21,067 macros)
    * - 22 base and ECO round 1 rebuilt from a clean checkout, release bars
      - ef9169d
-     - base: sign-off, PASS, record 17 of 17; routed DEFs of both revisions equal to release 1.0's
+     - base: sign-off, PASS, record 17 of 17; ECO: not finished; routed DEFs of both revisions equal to release 1.0's
      - as run 17
      - 0
      - as run 17
