@@ -139,7 +139,8 @@ revision) and `signoff run signoff/scutum_spgemm_compact.toml` (the compact) is 
 - Release 1.1 is not made. The compact is signed off (run 21) with a record written, but has not been
   through a release run, and no single `make signoff` of all three configurations from a clean
   checkout has run yet. The base and the ECO revision were rebuilt from a clean checkout of ef9169d
-  (run 22).
+  with routed DEFs equal to release 1.0's, and the base passed its release sign-off there with its
+  record; the ECO revision's release sign-off had not ended (run 22).
 - In the compact, DRC ran on 128 of its 638 windows only, and the register block stands in the south
   operand channels rather than in the east column that the plan gave it (run 20).
 - `make signoff` does not install pytest, which `.ci/run` does; on a machine without it, check-model
