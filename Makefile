@@ -116,7 +116,11 @@ check: check-model check-function xprop place check-floorplan check-floorplan-fa
 	check-route-fails check-vt check-vt-fails check-scan check-scan-fails check-views-fails check-frozen-fails \
 	compact-check-floorplan-fails
 
+# The model's tests need pytest and NumPy; they are installed here when missing, so that make signoff
+# from a clean checkout runs them on a machine that lacks them
 check-model:
+	python3 -c 'import pytest, numpy' 2> /dev/null || \
+		python3 -m pip install --quiet --disable-pip-version-check pytest numpy
 	python3 -m pytest tests/model -q
 
 check-function:

@@ -143,5 +143,3 @@ revision) and `signoff run signoff/scutum_spgemm_compact.toml` (the compact) is 
   record; the ECO revision's release sign-off had not ended (run 22).
 - In the compact, DRC ran on 128 of its 638 windows only, and the register block stands in the south
   operand channels rather than in the east column that the plan gave it (run 20).
-- `make signoff` does not install pytest, which `.ci/run` does; on a machine without it, check-model
-  fails (run 21).
