@@ -224,3 +224,12 @@ cells plus macros.
      - as run 12
      - 0
      - as run 17
+   * - 23 release 1.1: make signoff of all three configurations from a clean checkout, release bars
+     - 8c04d54
+     - sign-off, PASS on base (29 checks), ECO round 1 (30) and compact (29), record check passed in each (17, 18 and 17 items); every own check; routed DEFs equal to runs 17 and 21
+     - base +20.2, ECO +8.9, compact +16.9 (SS)
+     - 0
+     - +1.9, +8.1, +7.6 (FF)
+     - as runs 17 and 21
+     - 0 (sampled windows; compact also seeds 7 and 11)
+     - as runs 17 and 21
