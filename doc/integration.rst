@@ -269,8 +269,8 @@ The reset arcs, from the views' sessions, are:
 
 Power on the sign-off workload at 625 ps, at TT, is 193.6 mW (macros 120.6 mW, clock 31.2 mW, leakage
 0.22 mW), an estimate on the same grounds as the base's. Hold at FF is 7.6 ps, so a die that times
-the compact flat keeps some margin at its worst inputs. The compact has been signed off (run 21) but
-not yet released: release 1.1 needs one release run of all three configurations.
+the compact flat keeps some margin at its worst inputs. The compact was signed off in run 21 and
+released in release 1.1 (run 23, commit 8c04d54), whose release run gave the same figures.
 
 Software
 --------

@@ -13,31 +13,30 @@ with either memory bin.
 
 ![Routed layout](runs/layout_routed.png)
 
-Both revisions are signed off. One `make signoff` from a clean checkout of commit 1f1673b, with
-sign-off's release bars, rebuilt the base at 652 ps and ECO round 1 at 625 ps and gave SIGNOFF PASS on
-each (29 and 30 checks, none pending), and every check of our own passed (run 17, release 1.0).
-The same command, repeated from a clean checkout of 13d0f71 on a replaced machine, passed again with
-every recorded figure equal (run 19).
-
-The compact derivative is signed off at 625 ps: `make signoff-compact` gave SIGNOFF PASS (28 checks)
-on the layout of commit ea79256 in a die of 282.96 x 212.22 um (60,050 um2), and every check of our
-own passed but one that the machine could not run (run 21). Release 1.1, one release run of all three
-configurations from a clean checkout, has not been made yet.
+All three configurations are signed off in release 1.1. One `make signoff` from a clean checkout of
+commit 8c04d54, with sign-off's release bars, rebuilt the base at 652 ps, ECO round 1 at 625 ps and
+the compact derivative at 625 ps, and gave SIGNOFF PASS on each (29, 30 and 29 checks, none pending,
+every recorded figure equal), and every check of our own passed (run 23). The base's and the ECO
+revision's routed layouts there are identical, byte for byte, to those of release 1.0 (run 17, commit
+1f1673b), which release 1.1 leaves as they were. The compact's die is 282.96 x 212.22 um (60,050
+um2, 89.5% of the base's).
 
 ## Targets and results
 
-Every figure is from run 17: sign-off's whole runs of both configurations in `make signoff
-SIGNOFF_FLAGS=--release` from a clean checkout of 1f1673b, and our own checks in the same command.
-Both routed layouts are identical to those of runs 13 and 16. The compact's column is from its own
-sign-off run (run 21); its routed layout is pictured in runs/compact_routed.png.
+Every figure is from run 23 (release 1.1): sign-off's whole runs of the three configurations in `make
+signoff SIGNOFF_FLAGS=--release` from a clean checkout of 8c04d54, and our own checks in the same
+command. The routed layouts are identical to those of runs 17 (base and ECO revision) and 21
+(compact), each record check found the recorded figures equal, and the base's and the compact's
+sign-off reports equal those of runs 22 and 21 in every figure but the simulation's run time. The
+compact's routed layout is pictured in runs/compact_routed.png.
 
-| Target | Specification | Base, 652 ps | ECO round 1, 625 ps | Compact, 625 ps (run 21) |
+| Target | Specification | Base, 652 ps | ECO round 1, 625 ps | Compact, 625 ps |
 |---|---|---|---|---|
 | core clock period, func | 652 ps, then 625 ps | met: setup +20.2 ps at SS, +111.7 at TT, +159.9 at FF | met: setup +8.9 ps at SS, +98.5 at TT, +145.1 at FF | met: setup +16.9 ps at SS, +104.8 at TT, +144.0 at FF; at 652 ps +15.5 at SS (flow's timer) |
 | hold, func | slack >= 0 at SS and FF | +22.1 ps at SS, +13.1 at TT, +1.9 at FF | +24.9 ps at SS, +15.2 at TT, +8.1 at FF | +21.9 ps at SS, +12.8 at TT, +7.6 at FF |
 | scan shift mode, 5 ns | setup and hold >= 0 | setup +2108.8 ps at SS, hold +1.9 ps at FF | setup +2108.8 ps at SS, hold +8.1 ps at FF | setup +2164.0 ps at SS, hold +7.6 ps at FF |
 | clock tree | slew at most 60 ps at TT; port registers within 5% or 30 ps of the mean | slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps (core_clk, SS) | the base's tree, unchanged: slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps | its own tree: slew 27.1 ps, skew 24.2 ps, port skew 10.4 ps, latency 333 ps |
-| router violations, DRC, LVS | none | 0; DRC 0 markers in rules that stock blocks pass (138 of 690 windows; 169,516 markers in the 15 rules that stock blocks break); LVS passes | 0; DRC 0 (138 windows; 169,529 stock markers); LVS passes | 0; DRC 0 (128 of 638 windows; 167,050 stock markers); LVS passes |
+| router violations, DRC, LVS | none | 0; DRC 0 markers in rules that stock blocks pass (138 of 690 windows; 169,516 markers in the 15 rules that stock blocks break); LVS passes | 0; DRC 0 (138 windows; 169,529 stock markers); LVS passes | 0; DRC 0 (128 of 638 windows; 167,050 stock markers; two further draws also 0, run 23); LVS passes |
 | static IR drop | 2.5% per rail | 0.97% (6.8 mV), fed at 210 VDD and 200 VSS points under the bumps | 1.00% (7.0 mV), at the same points | 1.21% (8.5 mV), fed at 175 VDD and 140 VSS points |
 | power (estimate: typical-only memory views) | macros 24 x 4 + 12 x 2 = 120 mW | 185.9 mW at TT on the workload, of which macros 120.5, clock 25.7, leakage 0.18 | 188.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 26.7, leakage 0.18 | 193.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 31.2, leakage 0.22 |
 | SLVT share (make check-vt) | at most 35%, base at or under about 25% | 10.4% of 99,822 standard cells | 10.3% of 100,305 | 13.2% of 100,650 |
@@ -62,7 +61,8 @@ tags are kept in the repository as well.
 | base, 652 ps | 6f53dbf | base-652 | the layout that `make signoff-base` builds and signs off (run 13) |
 | ECO round 1, 625 ps | c14533e | eco-round1 | `make eco` on the base's routed database (run 15); the ECO revision |
 | release 1.0 | 1f1673b | v1.0 | both revisions signed off by one `make signoff` from a clean checkout, with the release bars (run 17) |
-| compact, 625 ps | ea79256 | | the compact derivative's layout, signed off by `make signoff-compact` (run 21, at 5a39d3d) |
+| compact, 625 ps | ea79256 | | the compact derivative's layout, signed off by `make signoff-compact` (run 21, run at ef9169d) |
+| release 1.1 | 8c04d54 | v1.1 | all three configurations signed off by one `make signoff` from a clean checkout, with the release bars (run 23) |
 
 ## Building and checking
 
@@ -136,10 +136,10 @@ revision) and `signoff run signoff/scutum_spgemm_compact.toml` (the compact) is 
   but cannot show the sorter hazard itself.
 - The timing models carry the reset arcs to op_tready, res_tvalid and irq but not their bounds, which
   the top sets (doc/integration.rst).
-- Release 1.1 is not made. The compact is signed off (run 21) with a record written, but has not been
-  through a release run, and no single `make signoff` of all three configurations from a clean
-  checkout has run yet. The base and the ECO revision were rebuilt from a clean checkout of ef9169d
-  with routed DEFs equal to release 1.0's, and the base passed its release sign-off there with its
-  record; the ECO revision's release sign-off had not ended (run 22).
-- In the compact, DRC ran on 128 of its 638 windows only, and the register block stands in the south
-  operand channels rather than in the east column that the plan gave it (run 20).
+- In the compact, DRC ran on 128 of its 638 windows in each sign-off, and on two further draws
+  (seeds 7 and 11, 0 markers each); by the windows' positions the three draws together cover 267 of
+  the 638 windows, so the whole die has not been checked (run 23). The register block stands in the
+  south operand channels rather than in the east column that the plan gave it (run 20).
+- A release run takes about 4 hours 10 minutes with two sign-offs side by side at `SIGNOFF_JOBS=7`,
+  and left 2.3 GB of 47 GB free at its lowest (run 23). On a machine with less memory, run `make
+  signoff-revisions` and then `make signoff-compact`, one after the other (not tried as a release).
