@@ -155,7 +155,7 @@ Further DRC draws of the compact
 --------------------------------
 
 Beside the release run, in the working build of the same layout (routed DEF equal to this run's),
-sign-off's DRC alone ran on two further draws of the compact's windows:
+sign-off's DRC alone ran on three further draws of the compact's windows:
 
 .. code-block:: text
 
@@ -167,10 +167,14 @@ sign-off's DRC alone ran on two further draws of the compact's windows:
    PASS  drc          3 of 3 items passed, 2674 s
            note: the deck ran on 128 of the die's 638 windows; --seed draws others
            note: 161275 markers lie in 16 rules that stock blocks break too, and are not judged
+   signoff run signoff/scutum_spgemm_compact.toml --only drc --seed 13
+   PASS  drc          3 of 3 items passed, 2899 s
+           note: the deck ran on 128 of the die's 638 windows; --seed draws others
+           note: 162135 markers lie in 16 rules that stock blocks break too, and are not judged
 
 Each is a run of one check and so no sign-off. The windows' positions, read from the clipped GDS that
-each draw checks, show that the release run's draw and these two together cover 267 distinct windows
-of the 638, so the whole die has not been checked.
+each draw checks, show that the release run's draw and these three together cover 313 distinct
+windows of the 638, so the whole die has not been checked.
 
 What was not checked
 --------------------

@@ -231,5 +231,5 @@ cells plus macros.
      - 0
      - +1.9, +8.1, +7.6 (FF)
      - as runs 17 and 21
-     - 0 (sampled windows; compact also seeds 7 and 11)
+     - 0 (sampled windows; compact also seeds 7, 11 and 13)
      - as runs 17 and 21

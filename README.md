@@ -36,7 +36,7 @@ compact's routed layout is pictured in runs/compact_routed.png.
 | hold, func | slack >= 0 at SS and FF | +22.1 ps at SS, +13.1 at TT, +1.9 at FF | +24.9 ps at SS, +15.2 at TT, +8.1 at FF | +21.9 ps at SS, +12.8 at TT, +7.6 at FF |
 | scan shift mode, 5 ns | setup and hold >= 0 | setup +2108.8 ps at SS, hold +1.9 ps at FF | setup +2108.8 ps at SS, hold +8.1 ps at FF | setup +2164.0 ps at SS, hold +7.6 ps at FF |
 | clock tree | slew at most 60 ps at TT; port registers within 5% or 30 ps of the mean | slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps (core_clk, SS) | the base's tree, unchanged: slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps | its own tree: slew 27.1 ps, skew 24.2 ps, port skew 10.4 ps, latency 333 ps |
-| router violations, DRC, LVS | none | 0; DRC 0 markers in rules that stock blocks pass (138 of 690 windows; 169,516 markers in the 15 rules that stock blocks break); LVS passes | 0; DRC 0 (138 windows; 169,529 stock markers); LVS passes | 0; DRC 0 (128 of 638 windows; 167,050 stock markers; two further draws also 0, run 23); LVS passes |
+| router violations, DRC, LVS | none | 0; DRC 0 markers in rules that stock blocks pass (138 of 690 windows; 169,516 markers in the 15 rules that stock blocks break); LVS passes | 0; DRC 0 (138 windows; 169,529 stock markers); LVS passes | 0; DRC 0 (128 of 638 windows; 167,050 stock markers; three further draws also 0, run 23); LVS passes |
 | static IR drop | 2.5% per rail | 0.97% (6.8 mV), fed at 210 VDD and 200 VSS points under the bumps | 1.00% (7.0 mV), at the same points | 1.21% (8.5 mV), fed at 175 VDD and 140 VSS points |
 | power (estimate: typical-only memory views) | macros 24 x 4 + 12 x 2 = 120 mW | 185.9 mW at TT on the workload, of which macros 120.5, clock 25.7, leakage 0.18 | 188.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 26.7, leakage 0.18 | 193.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 31.2, leakage 0.22 |
 | SLVT share (make check-vt) | at most 35%, base at or under about 25% | 10.4% of 99,822 standard cells | 10.3% of 100,305 | 13.2% of 100,650 |
@@ -136,9 +136,9 @@ revision) and `signoff run signoff/scutum_spgemm_compact.toml` (the compact) is 
   but cannot show the sorter hazard itself.
 - The timing models carry the reset arcs to op_tready, res_tvalid and irq but not their bounds, which
   the top sets (doc/integration.rst).
-- In the compact, DRC ran on 128 of its 638 windows in each sign-off, and on two further draws
-  (seeds 7 and 11, 0 markers each); by the windows' positions the three draws together cover 267 of
-  the 638 windows, so the whole die has not been checked (run 23). The register block stands in the
+- In the compact, DRC ran on 128 of its 638 windows in each sign-off, and on three further draws
+  (seeds 7, 11 and 13, 0 markers each); by the windows' positions the four draws together cover 313
+  of the 638 windows, so the whole die has not been checked (run 23). The register block stands in the
   south operand channels rather than in the east column that the plan gave it (run 20).
 - A release run takes about 4 hours 10 minutes with two sign-offs side by side at `SIGNOFF_JOBS=7`,
   and left 2.3 GB of 47 GB free at its lowest (run 23). On a machine with less memory, run `make
