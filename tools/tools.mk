@@ -3,6 +3,8 @@
 SYNTH := gatesyn
 PNR_THREADS := 8
 PNR := laypnr -threads $(PNR_THREADS) -no_splash -exit
+# Hold repair that pads only the ends that miss its margin, and none that meet it narrowly
+PNR_HOLD_MISSED_ONLY := -hold_missed_only
 SIM := poppy
 # Four-state simulation; the command takes the top, then files and plusargs
 SIM_FOUR_STATE := $(SIM) sim --timescale 1ns/1ps --top
