@@ -5,8 +5,10 @@ DESIGN := scutum_spgemm
 # Layouts of the one RTL: the base (build/), whose ECO rounds give the 625 ps revision, and the compact
 # derivative (build/compact/), synthesized at 625 ps and laid out afresh in a smaller outline with flow
 # scripts and a sign-off configuration of its own. LAYOUT=compact, or make compact-TARGET, builds it.
+# LAYOUT=compact600, or make compact600-TARGET, is the compact's layout with the ECO rounds of the
+# 600 ps speed grade on it (flow/eco.mk).
 LAYOUT ?= base
-ifeq ($(LAYOUT),compact)
+ifneq ($(filter compact compact600,$(LAYOUT)),)
 LAYOUT_NAME := $(DESIGN)_compact
 BUILD := build/compact
 CORE_PERIOD := 625
@@ -102,7 +104,7 @@ FORCE:
 SCAN_DIR := $(BUILD)/scan
 include tb/tb.mk
 
-# Timing ECO rounds at 625 ps on the routed base
+# Timing ECO rounds on a routed layout: the base's at 625 ps, the compact's at 600 ps
 include flow/eco.mk
 
 # Checks of every landing (the README's test command)
@@ -114,7 +116,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: check check-model check-function
 check: check-model check-function xprop place check-floorplan check-floorplan-fails eq early check-route \
 	check-route-fails check-vt check-vt-fails check-scan check-scan-fails check-views-fails check-frozen-fails \
-	compact-check-floorplan-fails
+	compact-check-floorplan-fails check-released-fails
 
 # The model's tests need pytest and NumPy; they are installed here when missing, so that make signoff
 # from a clean checkout runs them on a machine that lacks them
@@ -133,9 +135,9 @@ check-function:
 SIGNOFF_CHECKS := check-model xprop check-floorplan check-floorplan-fails eq check-scan check-scan-fails \
 	check-route check-route-fails check-vt check-vt-fails check-views-fails
 SIGNOFF_LOG := build/signoff/$(LAYOUT_NAME).log
-ECO_SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
-ECO_SIGNOFF_CHECKS := eco-eq $(ECO_CHECKS)
-ECO_SIGNOFF_LOG := build/signoff/$(DESIGN)_eco.log
+ECO_SIGNOFF_CONFIG := signoff/$(ECO_NAME).toml
+ECO_SIGNOFF_CHECKS := eco-eq $(ECO_CHECKS) $(ECO_EXTRA_CHECKS)
+ECO_SIGNOFF_LOG := build/signoff/$(ECO_NAME).log
 
 # Arguments: the configuration, the goals that build what it judges, our own checks, the log
 define signoff_revision
@@ -154,24 +156,34 @@ grep -E '^SIGNOFF ' $(4) || echo "SIGNOFF: no verdict from the sign-off command"
 [ -z "$$failed" ]
 endef
 
-.PHONY: signoff signoff-revisions signoff-layout signoff-base signoff-eco signoff-compact
+.PHONY: signoff signoff-revisions signoff-layout signoff-base signoff-eco signoff-compact signoff-compact600 \
+	signoff-compacts
 COMPACT_SIGNOFF_LOG := build/signoff/$(DESIGN)_compact.log
+COMPACT600_SIGNOFF_LOG := build/signoff/$(DESIGN)_compact600.log
 COMPACT_MAKE_LOG := build/signoff/$(DESIGN)_compact.make.log
 # The compact's own simulations run in a folder of their own, since the base's may run at the same time
 COMPACT_BENCH_DIR := build/compact/bench
 
-# Every configuration: the base and then its ECO revision, and beside them the compact derivative,
-# whose output goes to its own log and is printed when both are done
+# Every configuration: the base and then its ECO revision, and beside them the compact derivative and
+# then its speed grade, whose output goes to its own log and is printed when both are done. No more than
+# two sign-offs run at once, since a third does not fit the machine's memory.
 signoff: $(MACRO_LIBS)
 	@mkdir -p build/signoff
 	@failed=""; \
-	{ $(MAKE) --no-print-directory signoff-compact > $(COMPACT_MAKE_LOG) 2>&1; echo $$? > $(COMPACT_MAKE_LOG).status; } & \
+	{ $(MAKE) --no-print-directory signoff-compacts > $(COMPACT_MAKE_LOG) 2>&1; echo $$? > $(COMPACT_MAKE_LOG).status; } & \
 	$(MAKE) --no-print-directory signoff-revisions || failed=" revisions"; \
 	wait; \
 	cat $(COMPACT_MAKE_LOG); \
-	[ "$$(cat $(COMPACT_MAKE_LOG).status)" = 0 ] || failed="$$failed compact"; \
-	grep -hE '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG); \
+	[ "$$(cat $(COMPACT_MAKE_LOG).status)" = 0 ] || failed="$$failed compacts"; \
+	grep -hE '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG) $(COMPACT600_SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every configuration passed"
+
+signoff-compacts:
+	@failed=""; \
+	$(MAKE) --no-print-directory signoff-compact || failed=" compact"; \
+	$(MAKE) --no-print-directory signoff-compact600 || failed="$$failed compact600"; \
+	grep -hE '^SIGNOFF ' $(COMPACT_SIGNOFF_LOG) $(COMPACT600_SIGNOFF_LOG); \
+	if [ -n "$$failed" ]; then echo "make signoff-compacts: failed:$$failed"; exit 1; fi; echo "make signoff-compacts: both passed"
 
 signoff-revisions:
 	@failed=""; \
@@ -191,8 +203,57 @@ signoff-compact:
 	$(MAKE) --no-print-directory LAYOUT=compact BENCH_DIR=$(COMPACT_BENCH_DIR) signoff-layout \
 		SIGNOFF_CHECKS="$(SIGNOFF_CHECKS) timing-652"
 
+# The speed grade: the compact's layout, the rounds at 600 ps, their GDS and views, sign-off of the speed
+# grade's configuration, and its own checks
+signoff-compact600:
+	$(MAKE) --no-print-directory LAYOUT=compact600 BENCH_DIR=build/compact600/bench signoff-eco
+
+# The released layouts rebuilt: the routed DEFs of the base, ECO round 1 and the compact against release
+# 1.1's sums. The second target must see the comparison fail on a layout that differs from its sum.
+.PHONY: released-layouts check-released check-released-fails release
+RELEASED_SUMS := runs/release_1_1_layouts.sha256
+
+define compare_sums
+grep -v '^#' $(1) | sha256sum -c - > $(2) 2>&1; status=$$?; cat $(2); \
+[ "$$(grep -c ': OK$$' $(2))" = "$$(grep -vc '^#' $(1))" ] || status=1
+endef
+
+released-layouts:
+	$(MAKE) --no-print-directory $(ECO_DIR)/5_route.def
+	$(MAKE) --no-print-directory LAYOUT=compact route
+
+check-released: released-layouts
+	@mkdir -p build/signoff
+	@$(call compare_sums,$(RELEASED_SUMS),build/signoff/released_layouts.log); exit $$status
+
+check-released-fails:
+	@mkdir -p build/signoff
+	@$(call compare_sums,tests/cases/released_bad/layouts.sha256,build/signoff/released_bad.log); \
+	if [ $$status = 0 ]; then echo "check-released passed a layout that differs from its sum"; exit 1; fi; \
+	echo "check-released failed the changed layout, as it must"
+
+# Release 1.2: the speed grade built and signed off, and beside it the released layouts rebuilt and
+# compared with release 1.1's. Their sign-offs are release 1.1's, since their inputs are unchanged.
+release: $(MACRO_LIBS)
+	@mkdir -p build/signoff
+	@failed=""; \
+	{ $(MAKE) --no-print-directory LAYOUT=base $(ECO_DIR)/5_route.def > build/signoff/released_layouts.make.log 2>&1; \
+		echo $$? > build/signoff/released_layouts.make.log.status; } & \
+	$(MAKE) --no-print-directory signoff-compact600 || failed=" compact600"; \
+	wait; \
+	tail -5 build/signoff/released_layouts.make.log; \
+	[ "$$(cat build/signoff/released_layouts.make.log.status)" = 0 ] || failed="$$failed released-layouts"; \
+	$(MAKE) --no-print-directory check-released || failed="$$failed check-released"; \
+	$(MAKE) --no-print-directory check-released-fails || failed="$$failed check-released-fails"; \
+	grep -hE '^SIGNOFF ' $(COMPACT600_SIGNOFF_LOG); \
+	if [ -n "$$failed" ]; then echo "make release: failed:$$failed"; exit 1; fi; echo "make release: every check passed"
+
 compact-%:
 	$(MAKE) --no-print-directory LAYOUT=compact $*
+
+# The speed grade: make compact600-TARGET runs TARGET with the compact's layout and the rounds at 600 ps
+compact600-%:
+	$(MAKE) --no-print-directory LAYOUT=compact600 $*
 
 # Small pictures of the placed and the routed layout for the README
 runs/layout_placed.png: $(PNR_DIR)/3_place.png

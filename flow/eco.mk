@@ -1,61 +1,77 @@
-# Timing ECO of the routed base at 625 ps: each round is a stage on the database of the one before,
-# and round 1 starts from the base's. The base's RTL, constraints and layout stages stay as they are.
+# Timing ECO on a routed database: each round is a stage on the database of the one before, and round 1
+# starts from the routed layout of the build (PNR_DIR). The base's rounds at 625 ps build into build/eco1;
+# the speed grade's rounds at 600 ps start from the compact's layout and build into build/compact600/,
+# with their settings and each round's fixes in a folder of their own. Both run the one ECO stage below.
 # The new period goes to the ECO's commands only, never to make's CORE_PERIOD, which would synthesize
-# the base again at 625 ps.
+# the layout again at that period.
 
+ifeq ($(LAYOUT),compact600)
+ECO_NAME := $(DESIGN)_compact600
+ECO_BUILD := build/compact600
+include flow/$(ECO_NAME)/rounds.mk
+else
+ECO_NAME := $(DESIGN)_eco
+ECO_BUILD := build
 ECO_PERIOD := 625
 ECO_ROUNDS := 1
-ECO_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl routing_layers.tcl eco.tcl)
-ECO_TIMING_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl eco_timing.tcl)
-ECO_DIR = build/eco$(lastword $(ECO_ROUNDS))
+ECO_VIEWS_DIR := build/views_eco
 
 # Setup and hold slack that each round aims for, in ps
 ECO_SETUP_MARGIN_1 := 10
 ECO_HOLD_MARGIN_1 := 5
+endif
 
-eco_from = $(if $(filter 1,$(1)),$(PNR_DIR),build/eco$(shell expr $(1) - 1))
+ECO_FLOW := flow/$(DESIGN)
+ECO_SCRIPTS := $(addprefix $(ECO_FLOW)/,setup.tcl routing_layers.tcl eco.tcl)
+ECO_TIMING_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl eco_timing.tcl)
+ECO_DIR = $(ECO_BUILD)/eco$(lastword $(ECO_ROUNDS))
+
+eco_from = $(if $(filter 1,$(1)),$(PNR_DIR),$(ECO_BUILD)/eco$(shell expr $(1) - 1))
 
 .PHONY: eco eco-timing eco-gds eco-eq eco-views eco-checks check-frozen check-frozen-fails
 
 eco: $(ECO_DIR)/5_route.def $(ECO_DIR)/timing/failing.tsv
 
 # A round's stamp is named as the base's routing stamp, so that the views and the checks of a routed
-# layout take either folder. The stage runs with its start, its margins and the new period.
+# layout take either folder. The stage runs with its start, its margins, the new period, and the
+# round's own fixes and options of hold repair, if it has any (ECO_FIXES_N, a script of edits made ahead
+# of the repair, and ECO_HOLD_OPTIONS_N).
 define eco_round
-build/eco$(1)/route.sha: FORCE $(call eco_from,$(1))/5_route.odb
-	$$(call stamp,$(call eco_from,$(1))/route.sha $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_LIB) $(ECO_SCRIPTS) $(FAST_LIBS),$(PNR) \
-		period=$(ECO_PERIOD) setup=$(ECO_SETUP_MARGIN_$(1)) hold=$(ECO_HOLD_MARGIN_$(1)))
+$(ECO_BUILD)/eco$(1)/route.sha: FORCE $(call eco_from,$(1))/5_route.odb
+	$$(call stamp,$(call eco_from,$(1))/route.sha $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_LIB) $(ECO_SCRIPTS) $(FAST_LIBS) $(ECO_FIXES_$(1)),$(PNR) \
+		period=$(ECO_PERIOD) setup=$(ECO_SETUP_MARGIN_$(1)) hold=$(ECO_HOLD_MARGIN_$(1)) hold_options=$(ECO_HOLD_OPTIONS_$(1)))
 
-build/eco$(1)/5_route.def build/eco$(1)/5_route.odb build/eco$(1)/5_route.v &: build/eco$(1)/route.sha
-	PNR_BUILD=build/eco$(1) ECO_FROM=$(call eco_from,$(1)) CORE_PERIOD=$(ECO_PERIOD) \
-		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) \
-		SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) $(PNR) $(FLOW_DESIGN)/eco.tcl > build/eco$(1)/eco.log 2>&1 \
-		|| { tail -20 build/eco$(1)/eco.log; exit 1; }
-	grep -E '^ECO: ([0-9]|worst (setup|hold) slack func|.*violations|.*antenna)' build/eco$(1)/eco.log
+$(ECO_BUILD)/eco$(1)/5_route.def $(ECO_BUILD)/eco$(1)/5_route.odb $(ECO_BUILD)/eco$(1)/5_route.v &: $(ECO_BUILD)/eco$(1)/route.sha
+	PNR_BUILD=$(ECO_BUILD)/eco$(1) ECO_FROM=$(call eco_from,$(1)) CORE_PERIOD=$(ECO_PERIOD) \
+		ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN_$(1)) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN_$(1)) ECO_FIXES=$(ECO_FIXES_$(1)) \
+		ECO_HOLD_OPTIONS="$(ECO_HOLD_OPTIONS_$(1))" \
+		SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) $(PNR) $(ECO_FLOW)/eco.tcl > $(ECO_BUILD)/eco$(1)/eco.log 2>&1 \
+		|| { tail -20 $(ECO_BUILD)/eco$(1)/eco.log; exit 1; }
+	grep -E '^ECO: ([0-9]|worst (setup|hold) slack func|.*violations|.*antenna|fix)' $(ECO_BUILD)/eco$(1)/eco.log
 endef
 
 $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round))))
 
-# Failing endpoints at the new period, of the base (build/eco0) and of each round
-eco-timing: build/eco0/timing/failing.tsv $(ECO_ROUNDS:%=build/eco%/timing/failing.tsv)
+# Failing endpoints at the new period, of the starting layout (eco0) and of each round
+eco-timing: $(ECO_BUILD)/eco0/timing/failing.tsv $(ECO_ROUNDS:%=$(ECO_BUILD)/eco%/timing/failing.tsv)
 
-build/eco%/timing/failing.tsv: build/eco%/route.sha $(ECO_TIMING_SCRIPTS) scripts/eco_paths.py
+$(ECO_BUILD)/eco%/timing/failing.tsv: $(ECO_BUILD)/eco%/route.sha $(ECO_TIMING_SCRIPTS) scripts/eco_paths.py
 	@mkdir -p $(@D)
-	PNR_BUILD=$(if $(filter 0,$*),$(PNR_DIR),build/eco$*) ECO_REPORT_DIR=$(@D) CORE_PERIOD=$(ECO_PERIOD) \
+	PNR_BUILD=$(if $(filter 0,$*),$(PNR_DIR),$(ECO_BUILD)/eco$*) ECO_REPORT_DIR=$(@D) CORE_PERIOD=$(ECO_PERIOD) \
 		SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) $(PNR) $(FLOW_DESIGN)/eco_timing.tcl > $(@D)/timing.log 2>&1 \
 		|| { tail -20 $(@D)/timing.log; exit 1; }
 	grep -E '^ECO timing: func_(slow|fast)' $(@D)/timing.log
 	python3 scripts/eco_paths.py $@ > $(@D)/summary.txt
 	cat $(@D)/summary.txt
 
-build/eco0/route.sha: $(PNR_DIR)/route.sha
+$(ECO_BUILD)/eco0/route.sha: $(PNR_DIR)/route.sha
 	@mkdir -p $(@D)
 	cp $< $@
 
 # GDS of the last round, as the base's
 eco-gds: $(ECO_DIR)/6_final.gds
 
-build/eco%/6_final.gds: build/eco%/5_route.def scripts/merge_gds.py
+$(ECO_BUILD)/eco%/6_final.gds: $(ECO_BUILD)/eco%/5_route.def scripts/merge_gds.py
 	python3 scripts/merge_gds.py --def $< --tech $(PLATFORM)/KLayout/asap7.lyt --lef $(PLATFORM_LEFS) \
 		--gds $(PLATFORM_GDS) --empty 'fakeram.*' --top $(DESIGN) -o $@ > $(@D)/gds.log 2>&1 \
 		|| { tail -20 $(@D)/gds.log; exit 1; }
@@ -67,7 +83,7 @@ eco-eq: $(ECO_DIR)/5_route.v
 
 # Views of the ECO revision, from an SDC at the new period
 eco-views: $(ECO_DIR)/5_route.def $(ECO_DIR)/6_final.gds
-	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_DIR) VIEWS_DIR=build/views_eco VIEWS_PERIOD=$(ECO_PERIOD)
+	$(MAKE) --no-print-directory views VIEWS_FROM=$(ECO_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) VIEWS_PERIOD=$(ECO_PERIOD)
 
 # The project's own checks on the last round: routed layout, SLVT share, scan chains, and the grid
 # and macros against the base
@@ -109,3 +125,18 @@ check-frozen-fails:
 	else \
 		echo "check_frozen did not fail the layout with a moved macro, a swapped supply via and a missing strap$${missed:+ (not failed:$$missed)}"; exit 1; \
 	fi
+
+# The last round timed at another period on its extracted parasitics, in both modes at SS and FF. The
+# speed grade is timed at 625 and 652 ps too, so that one layout is known to serve every bin.
+.PHONY: eco-timing-625 eco-timing-652
+eco-timing-625 eco-timing-652: eco-timing-%: $(ECO_DIR)/timing_%/failing.tsv
+	@grep -q '^0 failing endpoints' $(ECO_DIR)/timing_$*/summary.txt \
+		|| { echo "eco-timing-$*: the last round misses $* ps"; exit 1; }
+
+$(ECO_DIR)/timing_%/failing.tsv: $(ECO_DIR)/route.sha $(ECO_DIR)/5_route.odb $(ECO_TIMING_SCRIPTS) scripts/eco_paths.py
+	@mkdir -p $(@D)
+	PNR_BUILD=$(ECO_DIR) ECO_REPORT_DIR=$(@D) CORE_PERIOD=$* SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) \
+		$(PNR) $(FLOW_DESIGN)/eco_timing.tcl > $(@D)/timing.log 2>&1 || { tail -20 $(@D)/timing.log; exit 1; }
+	grep -E '^ECO timing: ' $(@D)/timing.log
+	python3 scripts/eco_paths.py $@ > $(@D)/summary.txt
+	cat $(@D)/summary.txt

@@ -3,8 +3,10 @@
 PNR_DIR ?= $(BUILD)/pnr
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 FLOW_DESIGN := flow/$(LAYOUT_NAME)
-# The compact's scripts source some of the base's, so its stages are redone when those change too
-FLOW_LIB := $(wildcard flow/lib/*.tcl) $(if $(filter-out flow/$(DESIGN),$(FLOW_DESIGN)),$(wildcard flow/$(DESIGN)/*.tcl))
+# The compact's scripts source some of the base's, so its stages are redone when those change too. The
+# ECO stage is left out, since no layout stage runs it.
+FLOW_LIB := $(wildcard flow/lib/*.tcl) \
+	$(if $(filter-out flow/$(DESIGN),$(FLOW_DESIGN)),$(filter-out %/eco.tcl,$(wildcard flow/$(DESIGN)/*.tcl)))
 FLOORPLAN_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl floorplan.tcl macros.tcl pins.tcl pdn.tcl scan.tcl)
 PLACE_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl routing_layers.tcl place.tcl scan.tcl)
 CTS_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl cts.tcl)

@@ -5,6 +5,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set from_dir $::env(ECO_FROM)
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set hold_margin $::env(ECO_HOLD_MARGIN)
+set hold_options [expr {[info exists ::env(ECO_HOLD_OPTIONS)] ? $::env(ECO_HOLD_OPTIONS) : ""}]
 file mkdir $build_dir
 
 read_db $from_dir/5_route.odb
@@ -51,9 +52,19 @@ puts "ECO: $clock_nets clock nets and [dict size $tree_cells] cells on them kept
 # the base's. Buffers are never taken out, and the finish that would move clock arrivals is left out.
 remove_fillers
 global_route -start_incremental
+
+# The round's own fixes, written from the paths read before it, go ahead of the repair. They name the
+# cells that they move on purpose (eco_moved), which legalization keeps near their new places, and the
+# nets whose pins they change (eco_nets), which are routed again.
+set eco_moved {}
+set eco_nets {}
+if {[info exists ::env(ECO_FIXES)] && $::env(ECO_FIXES) ne ""} {
+  source $::env(ECO_FIXES)
+}
+
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last_gasp \
   -sequence {size vt_swap buffer swap clone}
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # Legalize the new cells and those resized to another footprint, with every other cell locked in its
 # place of the base. The repair may have moved some of those to make room, so they go back first.
@@ -65,7 +76,8 @@ foreach inst [$block getInsts] {
     continue
   }
   lassign [dict get $before $name] master x y orient
-  if {[regsub {_ASAP7_75t_(L|R|SL)$} $master ""] ne [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]} {
+  if {[regsub {_ASAP7_75t_(L|R|SL)$} $master ""] ne [regsub {_ASAP7_75t_(L|R|SL)$} [[$inst getMaster] getName] ""]
+      || $name in $eco_moved} {
     $inst setPlacementStatus PLACED
     incr changed
   } else {
@@ -124,6 +136,10 @@ foreach inst [$block getInsts] {
       }
     }
   }
+}
+foreach name $eco_nets {
+  set net [$block findNet $name]
+  dict set touched $name $net
 }
 set removed 0
 dict for {name figures} $before {
