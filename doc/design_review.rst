@@ -5,7 +5,10 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 requirements and the plan. Each finding below is a case worked through the plan that failed, the fix
 now in the specification, and the test or run that covers it. A second set of cases (S1 to S4) came
 from a later reading of the plan and the requirements. The plan's compact derivative was reviewed the
-same way before its layout began (R20 to R25).
+same way before its layout began (R20 to R25). The first form of the plan's speed grade at 600 ps,
+which laid the frozen RTL out afresh in the compact's slot, was reviewed the same way with the released
+layouts' measured figures (R26 to R30). R27 and R29 led to its present form, a timing ECO on the
+compact's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -200,3 +203,47 @@ same way before its layout began (R20 to R25).
        densities, pin spacing), and the base's check is unchanged.
      - make compact-check-floorplan, and make compact-check-floorplan-fails on a layout that breaks
        the die area, the orientations and the middle strip's density
+   * - R26
+     - Closure was judged in sign-off's timer alone, but the routed-layout check fails on any negative
+       slack in the flow's timer, which read +2.0 ps where sign-off read +16.9 ps on the compact
+       (run 21). A layout at +10 ps in sign-off would read about -5 ps in the flow's timer and fail the
+       release.
+     - serious
+     - Setup and hold at or above zero in both timers, in func and shift, at SS and FF.
+     - each round's timing in the flow's timer (make compact600-eco-timing), and sign-off's slack check
+       of the speed grade's configuration
+   * - R27
+     - Equal LEF views do not make a drop-in tile. The port budgets count from the block's mean clock
+       arrival, so a die balances its tree to the compact's insertion delay (core_clk 333, 250 and
+       204 ps at SS, TT and FF). A rebuilt tree need not keep it (fabric_clk moved 68 ps between the
+       base and the compact), and a core_clk 15 ps late takes 15 ps of the 240 ps result budget while
+       every check of the block passes.
+     - serious
+     - The speed grade is a timing ECO on the compact's routed database, with the outline, macros, pins,
+       power grid and clock tree frozen. Its power and IR figures go into the integration notes.
+     - sign-off's frozen check against the compact's routed DEF, and the mean clock arrivals of core_clk
+       and fabric_clk at SS, TT and FF compared with run 21's, recorded in the speed grade's run records
+       (runs 24 and 25)
+   * - R28
+     - The core reset synchronizer is clocked about 51 ps after the mean arrival, and at 600 ps the
+       op_tready reset-gate path loses 12.5 ps of its budget, so the compact's +2.0 ps in the flow's
+       timer becomes about -10.5 ps. With the tree frozen, the clock cannot be moved to help it.
+     - minor
+     - The path is closed in its data cells: the synchronizer flop's size and Vt, the test bypass, the
+       gate and the output buffer by the pin.
+     - the round's report of the op_tready reset-gate path at SS in both timers
+   * - R29
+     - The op_* pin band is taken from the placed operand banks, and the grid's straps are supply pins
+       in the LEF view, so a moved bank changes the pins or fails the floorplan check.
+     - minor
+     - Macros, pins and the power grid are frozen by the ECO.
+     - sign-off's frozen check (ports, pins, pin order, outline, supply layers), and make
+       compact600-check-frozen against the compact
+   * - R30
+     - A third sign-off beside two would exhaust the machine's memory. Run 23 fell to 2.3 GB free of
+       47 GB with two sign-offs of about 9 GB each.
+     - minor
+     - Release 1.2 signs off the speed grade alone. It rebuilds the base, the ECO revision and the
+       compact to routed DEFs that equal release 1.1's byte for byte, and their sign-offs stay those of
+       run 23, whose inputs are unchanged.
+     - the release record of release 1.2, with its lowest free memory

@@ -385,3 +385,80 @@ by about 12% at the same clock and by 4% more at 625 ps, so the drop estimate ri
 0.97% to about 1.1 to 1.2%, against the 2.5% limit. The clock tree has the base's structure and targets
 and is built on the compact's placement. The compact runs the released testbench unchanged; its
 function is the RTL's, so its merge rate is the base's.
+
+Speed grade at 600 ps
+---------------------
+
+The next stack bin runs its pins at 10.0 Gb/s, so its core clock is 1.667 GHz (600 ps). The speed
+grade is a timing ECO on the compact's routed database, as the 625 ps revision is on the base's. It
+keeps the compact's slot exactly: the outline, macros, pins and pin order, power grid, bumps and feed
+points, and the clock tree. A die can therefore take it in the compact's place with the same clock
+insertion delay, which is core_clk 333, 250 and 204 ps and fabric_clk 189, 138 and 109 ps at SS, TT and
+FF (run 21). The RTL, its logic function and the testbench are frozen. Scan shift stays at 200 MHz and
+fabric_clk at 1.25 ns, and the uncertainties, derates, Vt cap, IR limit and layers are the compact's.
+The base, the ECO revision and the compact are not touched, and make still rebuilds each of them.
+
+Its sign-off configuration is signoff/scutum_spgemm_compact600.toml. Its limits are the compact's with
+core_clk at 600 ps in the functional mode, and it adds a [frozen] table against the compact's routed DEF
+and goals of its own for the period and the changed cells. make compact600-TARGET runs a target on the
+speed grade (make compact600-eco builds the rounds), and the rounds build into build/compact600/.
+
+Budgets
+~~~~~~~
+
+The budgets are derived as at 652 and 625 ps. The setup uncertainty (20 ps) and about 30 ps of skew
+are taken from the period, and the 5% derate applies to the data path and to the uncommon part of the
+launch and capture clock paths, which leaves the Liberty delay below for a stage at SS. The port
+budgets are shares of the period, so outside the block the operand source now gets 300 ps and the
+result writer 240 ps, and the block keeps the rest. The AHB-Lite budgets are on fabric_clk and do not
+change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Compact, 625 ps
+     - Speed grade, 600 ps
+   * - period less setup uncertainty and about 30 ps of skew
+     - 575 ps
+     - 550 ps
+   * - Liberty delay for a stage at SS after the 5% derate
+     - about 524 ps
+     - about 500 ps
+   * - operand inputs and op_tready, budget inside the block (50%)
+     - 312.5 ps
+     - 300 ps
+   * - result outputs, budget inside the block (60%)
+     - 375 ps
+     - 360 ps
+   * - AHB-Lite input and output delay
+     - 560 and 625 ps
+     - 560 and 625 ps
+
+The compact is the starting point. At 625 ps its worst setup slack at SS was +2.0 ps in the flow's
+timer and +16.9 ps in sign-off, and its routed layout timed at 600 ps in the flow's timer has 28
+failing endpoints, the worst at -10.7 ps (run 21). The flow's timer reads the lower figure and the
+routed-layout check fails on any negative slack in it, so setup and hold must be at or above zero in
+both timers, in func and shift, at SS and FF. The paths between registers lose the full 25 ps, and
+faster cells shorten hold paths too, so every round checks hold at FF.
+
+Reset gate
+~~~~~~~~~~
+
+op_tready and res_tvalid are gated by the asynchronously asserted core reset, so that no transfer
+completes on the edge at which the reset arrives. The tighter of the two is op_tready, whose output
+budget is 50% of the period. Its path starts at the second stage of the core reset synchronizer, which
+the frozen tree clocks about 51 ps after the mean arrival that the port budgets count from, and runs
+through the test bypass and the gate to the pin. At 600 ps it must fit in 300 ps less those 51 ps and
+the 20 ps setup uncertainty, which is 229 ps, against 241.5 ps at 625 ps. The path loses 12.5 ps, so the
+compact's +2.0 ps becomes about -10.5 ps. The tree cannot be changed, so the path is closed in its data
+cells alone: the synchronizer flop's size and Vt, the bypass, the gate and the output buffer by the pin.
+
+ECO rounds
+~~~~~~~~~~
+
+A round may resize cells, swap their Vt, add buffers, clone drivers, swap pins and move data cells,
+and SLVT stays within its cap. Cells added plus cells moved must stay under 4% of the compact's 100,650
+placed standard cells (sign-off's count), so fewer than 4,026, and every change needs a written reason.
+Cells resized in place are not counted. The speed grade takes at most three rounds, and each round is proved
+equivalent to the frozen RTL and signed off.
