@@ -67,7 +67,8 @@ repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -skip_last
 repair_timing -hold -hold_margin $hold_margin {*}$hold_options
 
 # Legalize the new cells and those resized to another footprint, with every other cell locked in its
-# place of the base. The repair may have moved some of those to make room, so they go back first.
+# place of the base. The repair may have moved some of those to make room, so they go back first, to the
+# origin that they had: a flipped cell's origin is not its lower left corner.
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -84,7 +85,7 @@ foreach inst [$block getInsts] {
     if {[list {*}[$inst getOrigin] [$inst getOrient]] ne [list $x $y $orient]} {
       $inst setPlacementStatus PLACED
       $inst setOrient $orient
-      $inst setLocation $x $y
+      $inst setOrigin $x $y
     }
     $inst setPlacementStatus LOCKED
   }
