@@ -8,7 +8,7 @@ include = [
 
 # The last round of the ECO; -D round=N judges another
 [vars]
-round = "1"
+round = "2"
 
 [files]
 synth = "build/compact/syn/scutum_spgemm.v"
