@@ -116,7 +116,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: check check-model check-function
 check: check-model check-function xprop place check-floorplan check-floorplan-fails eq early check-route \
 	check-route-fails check-vt check-vt-fails check-scan check-scan-fails check-views-fails check-frozen-fails \
-	compact-check-floorplan-fails check-released-fails
+	compact-check-floorplan-fails check-released-fails check-abstract-fails
 
 # The model's tests need pytest and NumPy; they are installed here when missing, so that make signoff
 # from a clean checkout runs them on a machine that lacks them

@@ -140,3 +140,26 @@ $(ECO_DIR)/timing_%/failing.tsv: $(ECO_DIR)/route.sha $(ECO_DIR)/5_route.odb $(E
 	grep -E '^ECO timing: ' $(@D)/timing.log
 	python3 scripts/eco_paths.py $@ > $(@D)/summary.txt
 	cat $(@D)/summary.txt
+
+# The last round's abstract against the starting layout's: the outline, every pin and the supply pins
+# must be equal, so that a die can take the one in the other's place. The second target must see the
+# comparison fail on an abstract with another size, a moved pin and a missing strap.
+.PHONY: check-abstract check-abstract-fails
+ABSTRACT_BAD_ITEMS := outline pins supply_pins
+
+check-abstract: views eco-views
+	@python3 scripts/compare_abstracts.py $(VIEWS_DIR)/$(DESIGN).lef $(ECO_VIEWS_DIR)/$(DESIGN).lef \
+		> $(ECO_DIR)/check_abstract.log 2>&1; status=$$?; cat $(ECO_DIR)/check_abstract.log; \
+	grep -q '^compare_abstracts: 0 differences$$' $(ECO_DIR)/check_abstract.log || status=1; exit $$status
+
+check-abstract-fails:
+	@mkdir -p $(PNR_DIR)
+	@python3 scripts/compare_abstracts.py tests/cases/abstract_bad/reference.lef tests/cases/abstract_bad/candidate.lef \
+		> $(PNR_DIR)/check_abstract_bad.log 2>&1; cat $(PNR_DIR)/check_abstract_bad.log; \
+	missed=""; \
+	for item in $(ABSTRACT_BAD_ITEMS); do grep -q "^FAIL $$item " $(PNR_DIR)/check_abstract_bad.log || missed="$$missed $$item"; done; \
+	if grep -q '^compare_abstracts: [1-9]' $(PNR_DIR)/check_abstract_bad.log && [ -z "$$missed" ]; then \
+		echo "compare_abstracts failed the changed abstract, as it must"; \
+	else \
+		echo "compare_abstracts did not fail the changed abstract$${missed:+ (not failed:$$missed)}"; exit 1; \
+	fi

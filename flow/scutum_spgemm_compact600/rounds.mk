@@ -15,6 +15,6 @@ ECO_SETUP_MARGIN_2 := 10
 ECO_HOLD_MARGIN_2 := 5
 ECO_HOLD_OPTIONS_2 := $(PNR_HOLD_MISSED_ONLY)
 
-# Checks of the speed grade's own besides the ECO revision's: the four-state run, and the last round
-# timed at the other two bins' periods
-ECO_EXTRA_CHECKS := xprop eco-timing-625 eco-timing-652
+# Checks of the speed grade's own besides the ECO revision's: the four-state run, the last round timed
+# at the other two bins' periods, and its abstract against the compact's
+ECO_EXTRA_CHECKS := xprop eco-timing-625 eco-timing-652 check-abstract check-abstract-fails
