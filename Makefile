@@ -160,6 +160,7 @@ endef
 	signoff-compacts
 COMPACT_SIGNOFF_LOG := build/signoff/$(DESIGN)_compact.log
 COMPACT600_SIGNOFF_LOG := build/signoff/$(DESIGN)_compact600.log
+COMPACT600_SIGNOFF_CONFIG := signoff/$(DESIGN)_compact600.toml
 COMPACT_MAKE_LOG := build/signoff/$(DESIGN)_compact.make.log
 # The compact's own simulations run in a folder of their own, since the base's may run at the same time
 COMPACT_BENCH_DIR := build/compact/bench
@@ -210,7 +211,7 @@ signoff-compact600:
 
 # The released layouts rebuilt: the routed DEFs of the base, ECO round 1 and the compact against release
 # 1.1's sums. The second target must see the comparison fail on a layout that differs from its sum.
-.PHONY: released-layouts check-released check-released-fails release
+.PHONY: released-layouts check-released check-released-fails release eco-own-checks
 RELEASED_SUMS := runs/release_1_1_layouts.sha256
 
 define compare_sums
@@ -233,20 +234,41 @@ check-released-fails:
 	echo "check-released failed the changed layout, as it must"
 
 # Release 1.2: the speed grade built and signed off, and beside it the released layouts rebuilt and
-# compared with release 1.1's. Their sign-offs are release 1.1's, since their inputs are unchanged.
+# compared with release 1.1's. Their sign-offs are release 1.1's, since their inputs are unchanged. One
+# sign-off runs, so the speed grade's own checks run beside it rather than after it.
+RELEASE_LOG := build/signoff/release
+
 release: $(MACRO_LIBS)
 	@mkdir -p build/signoff
+	@rm -f $(RELEASE_LOG).*.status $(COMPACT600_SIGNOFF_LOG).status
 	@failed=""; \
-	{ $(MAKE) --no-print-directory LAYOUT=base $(ECO_DIR)/5_route.def > build/signoff/released_layouts.make.log 2>&1; \
-		echo $$? > build/signoff/released_layouts.make.log.status; } & \
-	$(MAKE) --no-print-directory signoff-compact600 || failed=" compact600"; \
+	{ $(MAKE) --no-print-directory LAYOUT=base $(ECO_DIR)/5_route.def > $(RELEASE_LOG).layouts.log 2>&1; \
+		echo $$? > $(RELEASE_LOG).layouts.status; } & \
+	$(MAKE) --no-print-directory LAYOUT=compact600 eco eco-gds eco-views || failed=" compact600-layout"; \
 	wait; \
-	tail -5 build/signoff/released_layouts.make.log; \
-	[ "$$(cat build/signoff/released_layouts.make.log.status)" = 0 ] || failed="$$failed released-layouts"; \
+	tail -3 $(RELEASE_LOG).layouts.log; \
+	[ "$$(cat $(RELEASE_LOG).layouts.status)" = 0 ] || failed="$$failed released-layouts"; \
+	{ $(MAKE) --no-print-directory LAYOUT=compact600 BENCH_DIR=build/compact600/bench eco-own-checks \
+		> $(RELEASE_LOG).checks.log 2>&1; echo $$? > $(RELEASE_LOG).checks.status; } & \
+	{ signoff run $(COMPACT600_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+		echo $$? > $(COMPACT600_SIGNOFF_LOG).status; } 2>&1 | tee $(COMPACT600_SIGNOFF_LOG); \
+	wait; \
+	cat $(RELEASE_LOG).checks.log; \
+	[ "$$(cat $(RELEASE_LOG).checks.status)" = 0 ] || failed="$$failed own-checks"; \
+	[ "$$(cat $(COMPACT600_SIGNOFF_LOG).status 2> /dev/null)" = 0 ] || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-released || failed="$$failed check-released"; \
 	$(MAKE) --no-print-directory check-released-fails || failed="$$failed check-released-fails"; \
-	grep -hE '^SIGNOFF ' $(COMPACT600_SIGNOFF_LOG); \
+	grep -hE '^SIGNOFF ' $(COMPACT600_SIGNOFF_LOG) || echo "SIGNOFF: no verdict from the sign-off command"; \
 	if [ -n "$$failed" ]; then echo "make release: failed:$$failed"; exit 1; fi; echo "make release: every check passed"
+
+# Our own checks of the last ECO round, one after another, with the failures listed at the end
+eco-own-checks:
+	@failed=""; \
+	for check in $(ECO_SIGNOFF_CHECKS); do \
+		echo "make $$check"; \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make $@: failed:$$failed"; exit 1; fi; echo "make $@: every check passed"
 
 compact-%:
 	$(MAKE) --no-print-directory LAYOUT=compact $*
