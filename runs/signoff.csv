@@ -29,6 +29,22 @@ scutum_spgemm_compact,setup_slack_ns,0.016873
 scutum_spgemm_compact,synth_cells,87676
 scutum_spgemm_compact,timed_endpoints,119000
 scutum_spgemm_compact,wire_length_um,937965
+scutum_spgemm_compact600,bench_cycles,32246
+scutum_spgemm_compact600,bench_merge_rate,5.54
+scutum_spgemm_compact600,cell_area_um2,17873
+scutum_spgemm_compact600,core_area_um2,57929.3
+scutum_spgemm_compact600,die_area_um2,60049.8
+scutum_spgemm_compact600,eco_changed_cells,427
+scutum_spgemm_compact600,excepted_endpoints,6613
+scutum_spgemm_compact600,exceptions,22
+scutum_spgemm_compact600,hold_slack_ns,0.007592
+scutum_spgemm_compact600,max_delays_ns,10.55
+scutum_spgemm_compact600,period_ns,0.6
+scutum_spgemm_compact600,power_mw,196.652
+scutum_spgemm_compact600,setup_slack_ns,0.007322
+scutum_spgemm_compact600,synth_cells,87676
+scutum_spgemm_compact600,timed_endpoints,119000
+scutum_spgemm_compact600,wire_length_um,938439
 scutum_spgemm_eco,bench_cycles,32246
 scutum_spgemm_eco,bench_merge_rate,5.54
 scutum_spgemm_eco,cell_area_um2,17655.7
