@@ -28,12 +28,11 @@ all: synth
 
 # Content stamps
 # A stamp lists the sums of a stage's inputs and its settings, and is rewritten only when they
-# change, so stages are redone by content and never by file dates.
+# change, so stages are redone by content and never by file dates. Two makes side by side may
+# stamp the same stage, so each writes its own temporary file.
 define stamp
 @mkdir -p $(@D)
-@sha256sum $(1) > $@.new
-@echo '$(2)' >> $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@new=$@.new.$$$$; sha256sum $(1) > $$new; echo '$(2)' >> $$new; if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 endef
 
 # Kit
