@@ -223,7 +223,7 @@ compact's routed database.
        power grid and clock tree frozen. Its power and IR figures go into the integration notes.
      - sign-off's frozen check against the compact's routed DEF, and the mean clock arrivals of core_clk
        and fabric_clk at SS, TT and FF compared with run 21's, recorded in the speed grade's run records
-       (runs 24 and 25)
+       (runs 26 and 27)
    * - R28
      - The core reset synchronizer is clocked about 51 ps after the mean arrival, and at 600 ps the
        op_tready reset-gate path loses 12.5 ps of its budget, so the compact's +2.0 ps in the flow's
@@ -231,7 +231,7 @@ compact's routed database.
      - minor
      - The path is closed in its data cells: the synchronizer flop's size and Vt, the test bypass, the
        gate and the output buffer by the pin.
-     - the round's report of the op_tready reset-gate path at SS in both timers
+     - the rounds' report of the op_tready reset-gate path at SS in both timers (runs 25 and 26)
    * - R29
      - The op_* pin band is taken from the placed operand banks, and the grid's straps are supply pins
        in the LEF view, so a moved bank changes the pins or fails the floorplan check.
@@ -246,4 +246,4 @@ compact's routed database.
      - Release 1.2 signs off the speed grade alone. It rebuilds the base, the ECO revision and the
        compact to routed DEFs that equal release 1.1's byte for byte, and their sign-offs stay those of
        run 23, whose inputs are unchanged.
-     - the release record of release 1.2, with its lowest free memory
+     - the release record of release 1.2 (run 27), with its lowest free memory

@@ -2,8 +2,8 @@ Integration notes
 =================
 
 Scutum-SPGEMM is hardened flat and placed 64 times on the die. These notes give what the die must
-provide around each copy, and what the hand-off views model, for both revisions of the block and for
-its compact derivative.
+provide around each copy, and what the hand-off views model, for both revisions of the block, for
+its compact derivative and for the compact's speed grade at 600 ps.
 
 Revisions
 ---------
@@ -30,6 +30,10 @@ tree and outline; the ECO revision differs only in cell sizes, threshold voltage
      - 625 ps, also timed at 652 ps
      - build/compact/pnr, from make compact-route
      - build/compact/views (make compact-views)
+   * - speed grade, round 2
+     - 600 ps (1.667 GHz), also timed at 625 and 652 ps
+     - build/compact600/eco2, from make compact600-eco on the compact's routed database
+     - build/compact600/views (make compact600-eco-views)
 
 The ECO round added 483 cells (hold buffers) and resized 101, and moved one resized cell; every other
 cell is where the base has it. A die that was laid out against the base's views needs no change to
@@ -37,7 +41,8 @@ its grid, bumps or pin plan for the ECO revision; its timing at 625 ps uses the 
 
 The compact derivative is a different layout of the same RTL in a smaller outline, with its own pin
 plan, grid and clock tree, so a die laid out for the base needs a new floorplan for it. Its section
-below gives what differs.
+below gives what differs. The speed grade is the compact after a timing ECO, and takes the compact's
+slot with no change at the die.
 
 Clocks and resets
 -----------------
@@ -176,6 +181,7 @@ Not checked
   read that hold a few picoseconds worse than the block alone does, and the base leaves little room
   for it. The die should check those inputs on the base first.
 - Sign-off has no antenna rules for this kit.
+- The speed grade's DRC ran on sign-off's default draw of windows only (run 26).
 
 Compact derivative
 ------------------
@@ -271,6 +277,74 @@ Power on the sign-off workload at 625 ps, at TT, is 193.6 mW (macros 120.6 mW, c
 0.22 mW), an estimate on the same grounds as the base's. Hold at FF is 7.6 ps, so a die that times
 the compact flat keeps some margin at its worst inputs. The compact was signed off in run 21 and
 released in release 1.1 (run 23, commit 8c04d54), whose release run gave the same figures.
+
+Speed grade at 600 ps
+---------------------
+
+The speed grade serves the 10.0 Gb/s stack bin, whose core clock is 1.667 GHz (600 ps). It is the
+compact's routed database after two timing ECO rounds, so it takes the compact's slot exactly: the
+same outline, pins and pin order, macros and their places, power grid and supply pins, and clock
+tree. Its abstract equals the compact's in outline, all 1,005 pins and the supply pins (make
+compact600-check-abstract); only the obstructions by the west edge differ, where the op_tready reset
+gate was moved. A die laid out for the compact takes it with no change to its floorplan, bumps, feed
+points or pin plan, and its clock tree stays balanced to the same insertion delay:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mean arrival at the registers
+     - SS
+     - TT
+     - FF
+     - Compact (run 21), SS, TT and FF
+   * - core_clk
+     - 332.6 ps
+     - 249.8 ps
+     - 204.2 ps
+     - 332.6, 249.8 and 204.2 ps
+   * - fabric_clk
+     - 189.1 ps
+     - 137.7 ps
+     - 108.8 ps
+     - 189.1, 137.7 and 108.8 ps
+
+Its views model the port timing at 600 ps: operand inputs and op_tready at 300 ps from the outside,
+the result stream at 240 ps, AHB-Lite at 560 and 625 ps, with the same drivers and loads. The reset
+arcs, from the views' sessions, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+     - Bound at 600 ps
+   * - core_rst_n to op_tready
+     - 185.7 ps
+     - 143.4 ps
+     - 119.9 ps
+     - 300 ps
+   * - core_rst_n to res_tvalid
+     - 256.3 ps
+     - 189.5 ps
+     - 151.5 ps
+     - 360 ps
+   * - fabric_rst_n to irq
+     - 171.1 ps
+     - 114.4 ps
+     - 82.5 ps
+     - 625 ps
+
+Power on the sign-off workload at 600 ps, at TT, is 196.7 mW (macros 120.6 mW, clock 32.5 mW,
+leakage 0.22 mW), an estimate on the same grounds as the base's. The static drop on the worst rail is
+1.23% (8.6 mV) with the compact's feed points (signoff/scutum_spgemm_compact.bumps.toml), against
+1.21% for the compact, so the die's share of the supply budget is set as for the compact.
+
+One layout serves all three bins. The speed grade meets 600 ps in both timers, and the flow's timer
+finds no failing endpoint at 625 ps or 652 ps either, in both modes at SS and FF (+22.6 ps and +36.1 ps
+of setup at SS). A die of a slower bin can take the speed grade's views with its own SDC period, or
+keep the compact's. Hold at FF is 7.6 ps in sign-off, as in the compact. Figures are from run 26.
 
 Software
 --------

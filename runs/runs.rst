@@ -233,3 +233,39 @@ cells plus macros.
      - as runs 17 and 21
      - 0 (sampled windows; compact also seeds 7, 11 and 13)
      - as runs 17 and 21
+   * - 24 the routed compact timed at 600 ps, the speed grade's start
+     - 28cd18b
+     - timing of run 21's layout
+     - -10.7 at 600 ps (28 endpoints)
+     - -124.7
+     - +7.5
+     - as run 20 C
+     - as run 21
+     - as run 21
+   * - 25 speed grade, round 1 (reset gate moved, bypass in SLVT)
+     - 06e8e63
+     - ECO round, detailed route
+     - -0.2 at 600 ps (2 operand inputs)
+     - -0.2
+     - +7.5
+     - incremental
+     - 0
+     - as run 21, 416 hold buffers added
+   * - 25 speed grade, round 2 (hold repair only where it misses)
+     - 596e52e
+     - ECO round, detailed route
+     - +10.0 at 600 ps
+     - 0
+     - +7.5
+     - incremental
+     - 0
+     - as round 1
+   * - 26 speed grade, make signoff-compact600 --record
+     - 32faa7c
+     - sign-off, PASS (29 checks); every own check
+     - +7.3 at 600 ps (sign-off); +10.0 (flow)
+     - 0
+     - +7.6 (sign-off)
+     - incremental
+     - 0 (default draw)
+     - 38,940 (17,873 cells, 21,067 macros)
