@@ -181,7 +181,7 @@ Not checked
   read that hold a few picoseconds worse than the block alone does, and the base leaves little room
   for it. The die should check those inputs on the base first.
 - Sign-off has no antenna rules for this kit.
-- The speed grade's DRC ran on sign-off's default draw of windows only (run 26).
+- The speed grade's DRC ran on sign-off's default draw of windows only (runs 26 and 27).
 
 Compact derivative
 ------------------
@@ -344,7 +344,8 @@ leakage 0.22 mW), an estimate on the same grounds as the base's. The static drop
 One layout serves all three bins. The speed grade meets 600 ps in both timers, and the flow's timer
 finds no failing endpoint at 625 ps or 652 ps either, in both modes at SS and FF (+22.6 ps and +36.1 ps
 of setup at SS). A die of a slower bin can take the speed grade's views with its own SDC period, or
-keep the compact's. Hold at FF is 7.6 ps in sign-off, as in the compact. Figures are from run 26.
+keep the compact's. Hold at FF is 7.6 ps in sign-off, as in the compact. Figures are from run 26, and
+release 1.2 (run 27, commit ef1080f) gave the same.
 
 Software
 --------

@@ -269,3 +269,12 @@ cells plus macros.
      - incremental
      - 0 (default draw)
      - 38,940 (17,873 cells, 21,067 macros)
+   * - 27 release 1.2: make release from a clean checkout, release bars
+     - ef1080f
+     - speed grade sign-off, PASS (30 checks, record 18 of 18); every own check; base, ECO round 1 and compact DEFs equal to release 1.1's
+     - +7.3 at 600 ps (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - as run 26
+     - 0 (default draw)
+     - as run 26
