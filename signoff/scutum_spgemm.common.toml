@@ -1,6 +1,6 @@
-# Scutum-SPGEMM: sign-off settings shared by the base and the ECO revision
+# Scutum-SPGEMM: sign-off settings shared by every revision. Each configuration names its own design
+# file, since the fixed tile lists patched copies of the RTL and the testbench.
 
-design = "design.json"
 patience = 4
 
 # Memories: timing from the kit, power tables removed so that sign-off adds the specification's figures

@@ -5,6 +5,7 @@ include = [
   "signoff/scutum_spgemm.bumps.toml",
   "signoff/scutum_spgemm.common.toml",
 ]
+design = "design.json"
 
 [files]
 synth = "build/syn/scutum_spgemm.v"

@@ -5,6 +5,7 @@ include = [
   "signoff/scutum_spgemm_compact.bumps.toml",
   "signoff/scutum_spgemm.common.toml",
 ]
+design = "design.json"
 
 [files]
 synth = "build/compact/syn/scutum_spgemm.v"

@@ -5,6 +5,7 @@ include = [
   "signoff/scutum_spgemm_compact.bumps.toml",
   "signoff/scutum_spgemm.common.toml",
 ]
+design = "design.json"
 
 # The last round of the ECO; -D round=N judges another
 [vars]
