@@ -12,6 +12,12 @@ ifneq ($(filter compact compact600,$(LAYOUT)),)
 LAYOUT_NAME := $(DESIGN)_compact
 BUILD := build/compact
 CORE_PERIOD := 625
+else ifeq ($(LAYOUT),compact600_fix1)
+# The fixed tile: the patched RTL synthesized with the compact's settings into a folder of its own, and
+# the patch stage on the speed grade's routed database (flow/eco.mk)
+LAYOUT_NAME := $(DESIGN)_compact
+BUILD := build/compact600_fix1
+CORE_PERIOD := 625
 else
 LAYOUT_NAME := $(DESIGN)
 BUILD := build
@@ -58,9 +64,45 @@ $(MACRO_LIBS): build/kit/%.lib: build/kit/%.lib.sha
 	python3 scripts/strip_liberty_power.py $(KIT_LIB)/$*.lib $@
 
 # Sources
-RTL := $(sort $(wildcard rtl/*.sv))
+FROZEN_RTL := $(sort $(wildcard rtl/*.sv))
+RTL := $(FROZEN_RTL)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
+
+# Reset-window fix: copies of the RTL and testbench with the patches of eco/fix1 applied, so that rtl/
+# and tb/ stay as every released tile was built from them
+FIX_BUILD := build/compact600_fix1
+FIX_SRC := $(FIX_BUILD)/src
+FIX_RTL := $(addprefix $(FIX_SRC)/,$(FROZEN_RTL))
+FIX_TB := $(addprefix $(FIX_SRC)/,$(sort $(wildcard tb/*.sv)))
+
+# A patch that changes no file, or that does not apply exactly, fails
+define apply_patch
+rm -rf $(FIX_SRC)/$(1)
+mkdir -p $(FIX_SRC)/$(1)
+cp $(2) $(FIX_SRC)/$(1)/
+grep -q '^+++ ' $(3) || { echo "$(3) changes no file"; exit 1; }
+patch -d $(FIX_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $(3)
+endef
+
+.PHONY: fix1-sources
+fix1-sources: $(FIX_RTL) $(FIX_TB)
+
+$(FIX_SRC)/rtl.sha: FORCE
+	$(call stamp,$(FROZEN_RTL) eco/fix1/rtl.patch)
+
+$(FIX_RTL) &: $(FIX_SRC)/rtl.sha
+	$(call apply_patch,rtl,$(FROZEN_RTL),eco/fix1/rtl.patch)
+
+$(FIX_SRC)/tb.sha: FORCE
+	$(call stamp,$(wildcard tb/*.sv) eco/fix1/tb.patch)
+
+$(FIX_TB) &: $(FIX_SRC)/tb.sha
+	$(call apply_patch,tb,$(wildcard tb/*.sv),eco/fix1/tb.patch)
+
+ifeq ($(LAYOUT),compact600_fix1)
+RTL := $(FIX_RTL)
+endif
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/syn
@@ -68,7 +110,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 
 synth: $(SYNTH_NETLIST)
 
-$(SYNTH_DIR)/inputs.sha: FORCE $(MACRO_LIBS)
+$(SYNTH_DIR)/inputs.sha: FORCE $(MACRO_LIBS) $(RTL)
 	$(call stamp,$(RTL) $(FUNC_SDC) $(SLOW_LIBS) $(MACRO_LIBS) $(SYNTH_INPUTS),$(SYNTH_SETTINGS))
 
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha
@@ -101,6 +143,14 @@ FORCE:
 
 # Testbench and four-state simulation; the scan shift simulation runs on the layout's own netlist
 SCAN_DIR := $(BUILD)/scan
+FIX_BENCH_FILES := $(addprefix $(FIX_SRC)/,tb/spg_ahb_master.sv tb/spg_operand_source.sv tb/spg_result_sink.sv \
+	tb/scutum_spgemm_tb.sv)
+ifeq ($(LAYOUT),compact600_fix1)
+# The fixed tile's simulations take the patched copies, in a folder of their own
+BENCH_RTL := $(FIX_RTL)
+override BENCH_FILES := $(FIX_BENCH_FILES)
+override BENCH_DIR := $(FIX_BUILD)/bench
+endif
 include tb/tb.mk
 
 # Timing ECO rounds on a routed layout: the base's at 625 ps, the compact's at 600 ps
@@ -115,7 +165,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: check check-model check-function
 check: check-model check-function xprop place check-floorplan check-floorplan-fails eq early check-route \
 	check-route-fails check-vt check-vt-fails check-scan check-scan-fails check-views-fails check-frozen-fails \
-	compact-check-floorplan-fails check-released-fails check-abstract-fails
+	compact-check-floorplan-fails check-released-fails check-abstract-fails check-fix1-function check-window-fails
 
 # The model's tests need pytest and NumPy; they are installed here when missing, so that make signoff
 # from a clean checkout runs them on a machine that lacks them
@@ -127,6 +177,27 @@ check-model:
 check-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 		--out build/signoff/function
+
+# The fixed tile's testbench on its RTL, both patched; its coverage and mutants run in its sign-off
+.PHONY: check-fix1-function check-window-fails
+check-fix1-function: $(FIX_RTL) $(FIX_TB)
+	signoff run $(FIX1_SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/fix1_function
+
+# The patched testbench on the frozen RTL must fail every run, each on the power-on checks of the first
+# cycle after a fabric reset
+WINDOW_DIR := $(FIX_BUILD)/bench_frozen
+WINDOW_FAILURES := 'BENCH FAIL: .*(in the first cycle|after a refused START)'
+
+check-window-fails: $(FIX_TB)
+	@mkdir -p $(WINDOW_DIR)
+	@$(MAKE) --no-print-directory LAYOUT=base bench BENCH_DIR=$(WINDOW_DIR) BENCH_FILES="$(FIX_BENCH_FILES)" \
+		> $(WINDOW_DIR)/bench.log 2>&1; status=$$?; cat $(WINDOW_DIR)/bench.log; \
+	runs=$$(ls $(WINDOW_DIR)/runs/*.log 2> /dev/null | wc -l); missed=""; \
+	for log in $(WINDOW_DIR)/runs/*.log; do grep -qE $(WINDOW_FAILURES) $$log || missed="$$missed $$(basename $$log .log)"; done; \
+	grep -hE $(WINDOW_FAILURES) $(WINDOW_DIR)/runs/*.log | sed 's/^BENCH FAIL: //' | sort | uniq -c; \
+	if [ $$status = 0 ] || [ $$runs != $(words $(BENCH_RUNS)) ] || [ -n "$$missed" ]; then \
+		echo "check-window-fails: bench exit $$status, $$runs runs, without the power-on failure:$${missed:- none}"; exit 1; fi; \
+	echo "check-window-fails: the patched testbench failed every run on the frozen RTL, as it must"
 
 # Sign-off of both revisions, the base and then the ECO revision: every stage to GDS and the views,
 # the sign-off command, then the project's own checks. Each of them runs even when one before it fails;
@@ -156,17 +227,19 @@ grep -E '^SIGNOFF ' $(4) || echo "SIGNOFF: no verdict from the sign-off command"
 endef
 
 .PHONY: signoff signoff-revisions signoff-layout signoff-base signoff-eco signoff-compact signoff-compact600 \
-	signoff-compacts
+	signoff-compacts signoff-fix1
 COMPACT_SIGNOFF_LOG := build/signoff/$(DESIGN)_compact.log
 COMPACT600_SIGNOFF_LOG := build/signoff/$(DESIGN)_compact600.log
 COMPACT600_SIGNOFF_CONFIG := signoff/$(DESIGN)_compact600.toml
+FIX1_SIGNOFF_LOG := build/signoff/$(DESIGN)_compact600_fix1.log
+FIX1_SIGNOFF_CONFIG := signoff/$(DESIGN)_compact600_fix1.toml
 COMPACT_MAKE_LOG := build/signoff/$(DESIGN)_compact.make.log
 # The compact's own simulations run in a folder of their own, since the base's may run at the same time
 COMPACT_BENCH_DIR := build/compact/bench
 
-# Every configuration: the base and then its ECO revision, and beside them the compact derivative and
-# then its speed grade, whose output goes to its own log and is printed when both are done. No more than
-# two sign-offs run at once, since a third does not fit the machine's memory.
+# Every configuration: the base and then its ECO revision, and beside them the compact derivative, its
+# speed grade and the fixed tile, whose output goes to its own log and is printed when both are done. No
+# more than two sign-offs run at once, since a third does not fit the machine's memory.
 signoff: $(MACRO_LIBS)
 	@mkdir -p build/signoff
 	@failed=""; \
@@ -175,15 +248,16 @@ signoff: $(MACRO_LIBS)
 	wait; \
 	cat $(COMPACT_MAKE_LOG); \
 	[ "$$(cat $(COMPACT_MAKE_LOG).status)" = 0 ] || failed="$$failed compacts"; \
-	grep -hE '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG) $(COMPACT600_SIGNOFF_LOG); \
+	grep -hE '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG) $(COMPACT600_SIGNOFF_LOG) $(FIX1_SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every configuration passed"
 
 signoff-compacts:
 	@failed=""; \
 	$(MAKE) --no-print-directory signoff-compact || failed=" compact"; \
 	$(MAKE) --no-print-directory signoff-compact600 || failed="$$failed compact600"; \
-	grep -hE '^SIGNOFF ' $(COMPACT_SIGNOFF_LOG) $(COMPACT600_SIGNOFF_LOG); \
-	if [ -n "$$failed" ]; then echo "make signoff-compacts: failed:$$failed"; exit 1; fi; echo "make signoff-compacts: both passed"
+	$(MAKE) --no-print-directory signoff-fix1 || failed="$$failed fix1"; \
+	grep -hE '^SIGNOFF ' $(COMPACT_SIGNOFF_LOG) $(COMPACT600_SIGNOFF_LOG) $(FIX1_SIGNOFF_LOG); \
+	if [ -n "$$failed" ]; then echo "make signoff-compacts: failed:$$failed"; exit 1; fi; echo "make signoff-compacts: all three passed"
 
 signoff-revisions:
 	@failed=""; \
@@ -208,10 +282,17 @@ signoff-compact:
 signoff-compact600:
 	$(MAKE) --no-print-directory LAYOUT=compact600 BENCH_DIR=build/compact600/bench signoff-eco
 
-# The released layouts rebuilt: the routed DEFs of the base, ECO round 1 and the compact against release
-# 1.1's sums. The second target must see the comparison fail on a layout that differs from its sum.
+# The fixed tile: the speed grade's last round and views, the patch stage on it, its GDS and views,
+# sign-off of the fixed tile's configuration, and its own checks
+signoff-fix1:
+	$(MAKE) --no-print-directory LAYOUT=compact600 eco eco-views
+	$(MAKE) --no-print-directory LAYOUT=compact600_fix1 signoff-eco
+
+# The released layouts rebuilt: the routed DEFs of the base, ECO round 1, the compact and the speed
+# grade's last round against release 1.2's sums. The second target must see the comparison fail on a
+# layout that differs from its sum.
 .PHONY: released-layouts check-released check-released-fails release eco-own-checks
-RELEASED_SUMS := runs/release_1_1_layouts.sha256
+RELEASED_SUMS := runs/release_1_2_layouts.sha256
 
 define compare_sums
 grep -v '^#' $(1) | sha256sum -c - > $(2) 2>&1; status=$$?; cat $(2); \
@@ -219,8 +300,9 @@ grep -v '^#' $(1) | sha256sum -c - > $(2) 2>&1; status=$$?; cat $(2); \
 endef
 
 released-layouts:
-	$(MAKE) --no-print-directory $(ECO_DIR)/5_route.def
+	$(MAKE) --no-print-directory LAYOUT=base build/eco1/5_route.def
 	$(MAKE) --no-print-directory LAYOUT=compact route
+	$(MAKE) --no-print-directory LAYOUT=compact600 build/compact600/eco2/5_route.def
 
 check-released: released-layouts
 	@mkdir -p build/signoff
@@ -232,32 +314,34 @@ check-released-fails:
 	if [ $$status = 0 ]; then echo "check-released passed a layout that differs from its sum"; exit 1; fi; \
 	echo "check-released failed the changed layout, as it must"
 
-# Release 1.2: the speed grade built and signed off, and beside it the released layouts rebuilt and
-# compared with release 1.1's. Their sign-offs are release 1.1's, since their inputs are unchanged. One
-# sign-off runs, so the speed grade's own checks run beside it rather than after it.
+# Release 1.3: the compact, the speed grade's rounds and the fixed tile built, the fixed tile signed off,
+# and beside it the base and ECO round 1 rebuilt; then the four released layouts are compared with
+# release 1.2's. Their sign-offs are those of runs 23 and 27, since their inputs are unchanged. One
+# sign-off runs, so the fixed tile's own checks run beside it rather than after it.
 RELEASE_LOG := build/signoff/release
 
 release: $(MACRO_LIBS)
 	@mkdir -p build/signoff
-	@rm -f $(RELEASE_LOG).*.status $(COMPACT600_SIGNOFF_LOG).status
+	@rm -f $(RELEASE_LOG).*.status $(FIX1_SIGNOFF_LOG).status
 	@failed=""; \
-	{ $(MAKE) --no-print-directory LAYOUT=base $(ECO_DIR)/5_route.def > $(RELEASE_LOG).layouts.log 2>&1; \
+	{ $(MAKE) --no-print-directory LAYOUT=base build/eco1/5_route.def > $(RELEASE_LOG).layouts.log 2>&1; \
 		echo $$? > $(RELEASE_LOG).layouts.status; } & \
 	$(MAKE) --no-print-directory LAYOUT=compact600 eco eco-gds eco-views || failed=" compact600-layout"; \
+	$(MAKE) --no-print-directory LAYOUT=compact600_fix1 eco eco-gds eco-views || failed="$$failed fix1-layout"; \
 	wait; \
 	tail -3 $(RELEASE_LOG).layouts.log; \
 	[ "$$(cat $(RELEASE_LOG).layouts.status)" = 0 ] || failed="$$failed released-layouts"; \
-	{ $(MAKE) --no-print-directory LAYOUT=compact600 BENCH_DIR=build/compact600/bench eco-own-checks \
+	{ $(MAKE) --no-print-directory LAYOUT=compact600_fix1 eco-own-checks \
 		> $(RELEASE_LOG).checks.log 2>&1; echo $$? > $(RELEASE_LOG).checks.status; } & \
-	{ signoff run $(COMPACT600_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
-		echo $$? > $(COMPACT600_SIGNOFF_LOG).status; } 2>&1 | tee $(COMPACT600_SIGNOFF_LOG); \
+	{ signoff run $(FIX1_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+		echo $$? > $(FIX1_SIGNOFF_LOG).status; } 2>&1 | tee $(FIX1_SIGNOFF_LOG); \
 	wait; \
 	cat $(RELEASE_LOG).checks.log; \
 	[ "$$(cat $(RELEASE_LOG).checks.status)" = 0 ] || failed="$$failed own-checks"; \
-	[ "$$(cat $(COMPACT600_SIGNOFF_LOG).status 2> /dev/null)" = 0 ] || failed="$$failed signoff"; \
+	[ "$$(cat $(FIX1_SIGNOFF_LOG).status 2> /dev/null)" = 0 ] || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory check-released || failed="$$failed check-released"; \
 	$(MAKE) --no-print-directory check-released-fails || failed="$$failed check-released-fails"; \
-	grep -hE '^SIGNOFF ' $(COMPACT600_SIGNOFF_LOG) || echo "SIGNOFF: no verdict from the sign-off command"; \
+	grep -hE '^SIGNOFF ' $(FIX1_SIGNOFF_LOG) || echo "SIGNOFF: no verdict from the sign-off command"; \
 	if [ -n "$$failed" ]; then echo "make release: failed:$$failed"; exit 1; fi; echo "make release: every check passed"
 
 # Our own checks of the last ECO round, one after another, with the failures listed at the end

@@ -9,6 +9,9 @@ ifeq ($(LAYOUT),compact600)
 ECO_NAME := $(DESIGN)_compact600
 ECO_BUILD := build/compact600
 include flow/$(ECO_NAME)/rounds.mk
+else ifeq ($(LAYOUT),compact600_fix1)
+ECO_NAME := $(DESIGN)_compact600_fix1
+include flow/$(ECO_NAME)/patch.mk
 else
 ECO_NAME := $(DESIGN)_eco
 ECO_BUILD := build
@@ -24,7 +27,7 @@ endif
 ECO_FLOW := flow/$(DESIGN)
 ECO_SCRIPTS := $(addprefix $(ECO_FLOW)/,setup.tcl routing_layers.tcl eco.tcl)
 ECO_TIMING_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl eco_timing.tcl)
-ECO_DIR = $(ECO_BUILD)/eco$(lastword $(ECO_ROUNDS))
+ECO_DIR ?= $(ECO_BUILD)/eco$(lastword $(ECO_ROUNDS))
 
 eco_from = $(if $(filter 1,$(1)),$(PNR_DIR),$(ECO_BUILD)/eco$(shell expr $(1) - 1))
 
@@ -104,7 +107,7 @@ eco-check-scan:
 
 # Supply grid, supply pins and macros of the last round against the base. The second target must
 # see the check fail on a small pair of layouts that breaks each of them.
-BASE_DEF := $(PNR_DIR)/5_route.def
+BASE_DEF ?= $(PNR_DIR)/5_route.def
 ECO_DEF = $(ECO_DIR)/5_route.def
 FROZEN_ITEMS := VDD VSS supply_vias supply_pins macros
 
@@ -147,8 +150,11 @@ $(ECO_DIR)/timing_%/failing.tsv: $(ECO_DIR)/route.sha $(ECO_DIR)/5_route.odb $(E
 .PHONY: check-abstract check-abstract-fails
 ABSTRACT_BAD_ITEMS := outline pins supply_pins
 
-check-abstract: views eco-views
-	@python3 scripts/compare_abstracts.py $(VIEWS_DIR)/$(DESIGN).lef $(ECO_VIEWS_DIR)/$(DESIGN).lef \
+ABSTRACT_REFERENCE_GOAL ?= views
+ABSTRACT_REFERENCE ?= $(VIEWS_DIR)/$(DESIGN).lef
+
+check-abstract: $(ABSTRACT_REFERENCE_GOAL) eco-views
+	@python3 scripts/compare_abstracts.py $(ABSTRACT_REFERENCE) $(ECO_VIEWS_DIR)/$(DESIGN).lef \
 		> $(ECO_DIR)/check_abstract.log 2>&1; status=$$?; cat $(ECO_DIR)/check_abstract.log; \
 	grep -q '^compare_abstracts: 0 differences$$' $(ECO_DIR)/check_abstract.log || status=1; exit $$status
 

@@ -276,7 +276,7 @@ if {$rule ne ""} {
 set logged ""
 set channel [open [dict get $inputs route_log]]
 foreach line [split [read $channel] \n] {
-  regexp {^(?:Route|ECO): (\d+) violations of the router's rules} $line -> logged
+  regexp {^(?:Route|ECO|Patch): (\d+) violations of the router's rules} $line -> logged
 }
 close $channel
 set report_ok [expr {[llength $unread] == 0 && $logged ne "" && $logged == $marker_count}]
