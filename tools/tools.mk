@@ -39,6 +39,9 @@ endef
 EQUIV_BUDGET_S := 3600
 EQUIV_THREADS := 8
 EQUIV_INPUTS = tools/eqcheck.yaml tools/tools.mk
+# The inner stages of the synthesis run that the netlist comes from guide the proof. The fixed tile's
+# routed netlist comes from the compact's synthesis, so its proof takes the compact's stages.
+EQ_STAGES ?= $(SYNTH_DIR)/stages
 
 define EQUIV_RUN
 rm -rf $(EQ_DIR)/in && mkdir -p $(EQ_DIR)/in
@@ -47,7 +50,7 @@ rm -rf $(EQ_DIR)/in && mkdir -p $(EQ_DIR)/in
 	$(if $(filter 1,$(EQ_SCAN)),--remove-port scan_out) --findings $(EQ_DIR)/in/ref.findings \
 	-o $(EQ_DIR)/in/ref.v $(RTL) > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 $(if $(filter 1,$(EQ_SCAN)),python3 scripts/drop_output_ports.py $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v scan_out,cp $(EQ_NETLIST) $(EQ_DIR)/in/netlist.v)
-cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+cp -r $(EQ_STAGES) $(EQ_DIR)/in/stages
 @echo "$(EQUIV): $(EQ_NETLIST) against the RTL, log in $(EQ_DIR)/eqcheck.log"
 @# An x, an undriven net or a full or parallel case in the reference may take any value
 @golden_x=free; if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/in/ref.findings; then \
