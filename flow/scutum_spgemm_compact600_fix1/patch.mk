@@ -67,5 +67,9 @@ speed-grade-views:
 fix1-xprop: $(FIX_RTL) $(FIX_TB)
 	$(MAKE) --no-print-directory xprop
 
+# The routed netlist keeps the speed grade's cells but for the copied cones, so the proof of it
+# against the patched RTL is guided by the stages of the compact's synthesis
+EQ_STAGES := build/compact/syn/stages
+
 # Checks of the fixed tile's own besides the ECO revision's
 ECO_EXTRA_CHECKS := fix1-xprop check-window-fails eco-timing-625 eco-timing-652 check-abstract check-abstract-fails
