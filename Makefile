@@ -360,6 +360,12 @@ compact-%:
 compact600-%:
 	$(MAKE) --no-print-directory LAYOUT=compact600 $*
 
+# The fixed tile: make fix1-TARGET builds the speed grade's last round and views, then runs TARGET with
+# the patched RTL and the patch stage on that round
+fix1-%:
+	$(MAKE) --no-print-directory LAYOUT=compact600 eco eco-views
+	$(MAKE) --no-print-directory LAYOUT=compact600_fix1 $*
+
 # Small pictures of the placed and the routed layout for the README
 runs/layout_placed.png: $(PNR_DIR)/3_place.png
 	convert $< -resize 640x -colors 64 $@

@@ -1,6 +1,6 @@
 # The fixed tile: the reset-window fix as a functional ECO on the speed grade's routed database (round 2),
-# into build/compact600_fix1/patch. The speed grade is built by make LAYOUT=compact600; a build here that
-# lacks its database stops with make's message for the missing file.
+# into build/compact600_fix1/patch. The speed grade is built by make LAYOUT=compact600, and make
+# fix1-TARGET builds it ahead of TARGET.
 
 ECO_PERIOD := 600
 ECO_ROUNDS :=
@@ -59,6 +59,10 @@ $(ECO_DIR)/6_final.gds: $(ECO_DIR)/5_route.def scripts/merge_gds.py
 		--gds $(PLATFORM_GDS) --empty 'fakeram.*' --top $(DESIGN) -o $@ > $(@D)/gds.log 2>&1 \
 		|| { tail -20 $(@D)/gds.log; exit 1; }
 	tail -3 $(@D)/gds.log
+
+# What the speed grade's build gives, which this one cannot make
+$(SPEED_GRADE_DIR)/5_route.odb $(SPEED_GRADE_DIR)/5_route.v $(SPEED_GRADE_DIR)/5_route.def $(RELEASED_NETLIST):
+	@echo "$@ is missing: build the speed grade first (make fix1-TARGET does, or make compact600-eco)"; exit 1
 
 speed-grade-views:
 	$(MAKE) --no-print-directory LAYOUT=compact600 eco-views
