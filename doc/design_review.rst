@@ -8,7 +8,7 @@ from a later reading of the plan and the requirements. The plan's compact deriva
 same way before its layout began (R20 to R25). The first form of the plan's speed grade at 600 ps,
 which laid the frozen RTL out afresh in the compact's slot, was reviewed the same way with the released
 layouts' measured figures (R26 to R30). R27 and R29 led to its present form, a timing ECO on the
-compact's routed database.
+compact's routed database. The reset-window fix has a table of its own below (R31 to R35).
 
 .. list-table::
    :header-rows: 1
@@ -247,3 +247,69 @@ compact's routed database.
        compact to routed DEFs that equal release 1.1's byte for byte, and their sign-offs stay those of
        run 23, whose inputs are unchanged.
      - the release record of release 1.2 (run 27), with its lowest free memory
+
+Reset-window fix
+----------------
+
+R31 is the defect that the fix removes. It was found by reading the RTL against the interface
+document, and every released tile carries it. The first form of the fix put the fixed RTL into rtl/,
+tested each reset alone and kept two candidate fixes. It was reviewed in the same way, and R32 to R35
+led to its present form, a functional ECO on the speed grade's routed database with its RTL and test
+changes as patches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R31
+     - Both resets held, fabric_rst_n released first and a START written in the first fabric cycle
+       after it. The fabric reset had cleared the fabric's copy of the core's in-reset flag, and the
+       copy needs two fabric edges to refill while ahb_hreadyout is already high. STATUS read
+       CORE_IN_RESET = 0, the START got OKAY and set BUSY, and ABANDONED and IRQ_STATUS.ABANDONED
+       followed, where the interface requires an ERROR response. A fabric release within the core's
+       in-reset cycles after core_rst_n rises fails in the same way.
+     - serious
+     - The copy is taken by a two-flop synchronizer without reset (spg_sync with HAS_RESET = 0), which
+       keeps sampling through the fabric reset. It is built as a functional ECO on the speed grade's
+       routed database. The released tiles carry the defect as an erratum in the interface.
+     - the patched testbench's power-on sequence, which fails on the frozen RTL (make
+       check-window-fails, run 28) and passes on the patched RTL and on both netlists of the fixed tile
+       (sign-off's bench and gatesim, run 29)
+   * - R32
+     - With the fixed RTL in rtl/, every layout would be synthesized from it, and every configuration
+       takes design.json, which lists rtl/. The four released layouts would then no longer equal
+       release 1.2's DEFs, and their equivalence, bench and coverage checks would judge the fixed RTL.
+     - serious
+     - The RTL and testbench changes are patches in eco/fix1 that make applies to copies. The fixed
+       tile has a synthesis folder and a design file of its own, and the released configurations keep
+       their settings.
+     - make check-released on the four released DEFs, and the fixed tile's rtl and equiv checks
+   * - R33
+     - Tests of each reset alone never reach the defect. After a fabric reset alone the core runs, so
+       the copy's reset value of 0 is right, and the released reset tests, which already access the
+       registers in the first cycle after each reset, pass on the frozen RTL.
+     - serious
+     - The test names the case: both resets held and the fabric released first, the other order of
+       release too, in functional and test mode.
+     - run 28, in which the patched testbench fails on the frozen RTL
+   * - R34
+     - A new test had no place in sign-off. The bench already has twelve runs, the most that sign-off
+       takes, a further bench counts for coverage and mutants but not at a release, and the testbench
+       is locked as released.
+     - serious
+     - The test is added to the power-on sequence of the testbench's copy, so every one of the twelve
+       runs and the gate-level simulation take it.
+     - sign-off's bench and gatesim on the fixed tile at the release bars (release 1.3, run 30)
+   * - R35
+     - Holding ahb_hreadyout low until the copy refills fails test mode. With test_mode = 1 the reset
+       leaves at the port, and the locked test_mode run checks that ahb_hreadyout is high at once and
+       that a write in the first cycle completes within two fabric periods. The hold also needs a new
+       register, which would be a new sink in the frozen clock tree and a new scan flop.
+     - serious
+     - Only the reset-less synchronizer is kept.
+     - the locked test_mode run on the fixed tile

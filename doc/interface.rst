@@ -4,8 +4,9 @@ Scutum-SPGEMM interface
 Scutum-SPGEMM computes one output tile of C = A x B per job. Software writes the band limits over
 AHB-Lite and starts a job, the operand source streams the job's k-steps on the operand port, and the
 engine returns the tile on the result port and raises its completion in the status register. This
-document gives everything that is visible at the ports and registers. The sizing parameter
-MERGE_ENGINES (E below) is 6 in the shipped block.
+document gives everything that is visible at the ports and registers of the current tile, which
+carries the reset-window fix. The tiles released before it differ in one case, given in the section
+Erratum of the released tiles. The sizing parameter MERGE_ENGINES (E below) is 6 in the shipped block.
 
 Ports
 -----
@@ -315,6 +316,13 @@ fabric_rst_n is discarded. ahb_hreadyout stays low in a data phase until the fab
 released internally, so a transfer that the master starts in the first cycle after fabric_rst_n rises
 is completed after a short wait, never lost.
 
+The two resets may be released in either order. The fabric reset does not clear the fabric's view of
+the core's reset, so CORE_IN_RESET is right from the first transfer after a fabric reset. For example,
+at a power-on with both resets held and fabric_rst_n released first, a read of STATUS in the first
+cycle after the release shows CORE_IN_RESET = 1, and a START written then gets the ERROR response and
+leaves BUSY, ABANDONED and IRQ_STATUS clear. The same holds when core_rst_n is released first and
+fabric_rst_n within the few cycles after it in which the core still counts as in reset.
+
 With test_mode = 1 the resets bypass their synchronizers, so each domain leaves reset as its port is
 released. ahb_hreadyout is then high from the release of fabric_rst_n on, and a transfer started in
 the first cycle after it completes without a wait state.
@@ -332,7 +340,8 @@ Requests that meet
      - ERROR response, the running job is unaffected
    * - START after a fabric reset while the core still runs the old job
      - accepted, started when the core is free; the old job's completion is dropped
-   * - START while the core is in reset
+   * - START while the core is in reset, including the first cycle after a fabric reset that ends
+       while the core is in reset
      - ERROR response
    * - IRQ_STATUS write-one-to-clear in the same cycle as an event on that bit
      - the bit is set
@@ -351,3 +360,31 @@ Requests that meet
      - never: a set belongs either to the loader or to the generator
    * - Merge pass reads and writes on one run bank
      - never: a pass reads one region and writes the other
+
+Erratum of the released tiles
+-----------------------------
+
+The four tiles released before the reset-window fix (the base, the ECO revision, the compact and the
+speed grade at 600 ps) clear the fabric's copy of the core's in-reset flag in a fabric reset. After the
+fabric reset is released internally, the copy takes two fabric cycles to refill, and ahb_hreadyout is
+already high in those cycles.
+
+The defect is seen when both of these hold:
+
+- the fabric reset ends while the core is in reset, or within the few cycles after core_rst_n rises
+  in which the core still counts as in reset (a power-on that releases fabric_rst_n first is the
+  usual case)
+- a transfer to STATUS or CONTROL has its data phase in the first two fabric cycles after the
+  internal release, which comes two fabric_clk edges after fabric_rst_n rises (three when the rise
+  falls close to an edge), or at once with test_mode = 1
+
+STATUS then reads CORE_IN_RESET = 0. A START gets OKAY instead of the ERROR response and sets BUSY,
+and a cycle or two later BUSY falls and ABANDONED and IRQ_STATUS.ABANDONED are set, which raises irq
+if that interrupt is enabled. No job is started by that START, and the operand and result ports do
+not change. Accesses to the other registers are not affected.
+
+On a die that carries a released tile, software must leave at least four fabric_clk cycles (5 ns)
+after fabric_rst_n rises before the first transfer to STATUS or CONTROL. The copy has then refilled in
+either mode. Where that wait cannot be arranged, a START taken in the window can be recognized by
+ABANDONED being set right after it, and repeated: software clears IRQ_STATUS.ABANDONED, reads STATUS
+until CORE_IN_RESET is 0 and writes START again.

@@ -208,7 +208,8 @@ the same way. Each side keeps a flag that says it is in reset. The flag is set b
 only once that side has seen the other side's request low, and in the core not before eight cycles
 have passed. Each side synchronizes the other's flag, drops its own request while the other is in
 reset, and ignores the other's request while its own flag is set. A short core reset during a START
-handshake therefore cannot make the core take the old request as a new one.
+handshake therefore cannot make the core take the old request as a new one. In the fixed tile the
+fabric's copy of the core's flag has no reset (section Reset-window fix).
 
 Modes
 -----
@@ -462,3 +463,94 @@ and SLVT stays within its cap. Cells added plus cells moved must stay under 4% o
 placed standard cells (sign-off's count), so fewer than 4,026, and every change needs a written reason.
 Cells resized in place are not counted. The speed grade takes at most three rounds, and each round is proved
 equivalent to the frozen RTL and signed off.
+
+Reset-window fix
+----------------
+
+The fabric side keeps a synchronized copy of the core's in-reset flag (u_regs.u_flag_sync), and in
+every released tile (the base, the ECO revision, the compact and the speed grade) the fabric reset
+clears that copy to 0. When the fabric reset ends while the core is still in reset, as at a power-on
+that releases fabric_rst_n first, the copy needs two fabric edges to refill, and ahb_hreadyout is
+already high. In that window STATUS reads CORE_IN_RESET = 0, and a START gets OKAY, sets BUSY and is
+then reported as abandoned, where the interface requires an ERROR response. The same happens when the
+core is released first and the fabric within the core's few in-reset cycles after it. The interface
+document gives this as an erratum of the released tiles, with a workaround for software.
+
+The fixed tile takes that one copy through a two-flop synchronizer without reset, a variant of
+spg_sync (HAS_RESET = 0) used for this crossing alone. A level synchronizer needs no reset. Each reset
+lasts at least two cycles of its clock, and the synchronized fabric reset releases two edges after
+fabric_rst_n rises, so a synchronizer that keeps sampling through the reset already holds the core's
+flag when the register file leaves reset. In test mode the reset leaves at the port, but only after
+the two cycles of the reset itself, so the same holds. The other synchronizers keep their reset
+values, no register is added, and a START in the first cycle after a fabric reset alone is still
+accepted.
+
+We rejected two other fixes:
+
+- Holding ahb_hreadyout low until the copy has refilled breaks test mode, where ahb_hreadyout must be
+  high from the release of fabric_rst_n on. It also adds a register, which would be a new sink in the
+  frozen clock tree and a new scan flop.
+- A reset value of 1 refuses a START in the first two cycles after a fabric reset alone while the core
+  runs, where the interface accepts it.
+
+Slot and build
+~~~~~~~~~~~~~~
+
+The fixed tile is built on the speed grade, because that layout serves all three bins (it was also
+timed at 625 and 652 ps, run 26), so a die of any bin can take it. It is a functional ECO on the
+speed grade's routed database (round 2) and keeps its slot: the outline, macros, pins and pin order,
+power grid, bumps and feed points, and the clock tree. core_clk stays at 600 ps, and the constraints,
+modes, port budgets, Vt cap, IR limit and layers are the speed grade's.
+
+The frozen RTL, testbench and scripts stay as released, so that make still rebuilds every released
+database exactly. The RTL and testbench changes are patches in eco/fix1, which make applies to copies
+in build/compact600_fix1/src. The patched RTL is synthesized with the compact's settings into the
+fixed tile's own folder. The patch stage then copies the fan-in cones of the registers whose next
+state changed into the routed speed grade, removes the cells that no longer drive anything, places
+the new cells by their loads and routes incrementally. Timing is repaired only where the patch needs
+it. The routed netlist must be equivalent to the resynthesized netlist, which becomes sign-off's
+synthesized netlist, and to the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Speed grade, release 1.2
+     - Fixed tile
+   * - core_clk period, func
+     - 600 ps
+     - 600 ps
+   * - slot
+     - the compact's
+     - the speed grade's, unchanged
+   * - registers whose next state changes
+     - none
+     - the two stages of u_regs.u_flag_sync
+   * - registers added
+     -
+     - none, so the clock tree keeps its sinks
+   * - cells added, removed or moved
+     - 427 added or moved against the compact, none removed (run 26)
+     - at most 1,010 against the speed grade, 1% of its 101,066 placed cells
+   * - mean clock arrivals of core_clk and fabric_clk at SS, TT and FF
+     - within 0.1 ps of the compact's (run 26)
+     - within 2 ps of the compact's (run 21)
+   * - paths touched
+     -
+     - fabric_clk at 1.25 ns
+
+Its sign-off configuration is signoff/scutum_spgemm_compact600_fix1.toml, with the speed grade's
+limits under the fixed tile's name and a design file of its own that lists the patched RTL and
+testbench. The released configurations keep their settings. The [frozen] table is against the speed
+grade's routed DEF and keeps the ports, clock tree, pins, pin order, outline and the M8 and M9 supply
+layers. It does not keep the logic, since the function changes, so the changed registers are named in
+the run record and the equivalence checks prove the rest. The goals are the period, the changed-cell
+bound and the clock arrivals above.
+
+The test change adds to the power-on sequence of the testbench's copy, so that all twelve bench runs
+and the gate-level simulation take it. Both resets are held and fabric_rst_n is released first. In the
+first fabric cycle after it, STATUS must read CORE_IN_RESET = 1 and a START must get the two-cycle
+ERROR response with BUSY, ABANDONED and IRQ_STATUS clear. The other order of release is checked too,
+in functional and in test mode. The patch adds checks and loosens none. The patched testbench fails
+on the frozen RTL and passes on the patched RTL, its synthesized netlist and the routed tile's
+netlist, and coverage and mutants are taken on the patched RTL.
