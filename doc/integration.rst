@@ -3,7 +3,8 @@ Integration notes
 
 Scutum-SPGEMM is hardened flat and placed 64 times on the die. These notes give what the die must
 provide around each copy, and what the hand-off views model, for both revisions of the block, for
-its compact derivative and for the compact's speed grade at 600 ps.
+its compact derivative, for the compact's speed grade at 600 ps and for the fixed tile, which is the
+speed grade with the reset-window fix.
 
 Revisions
 ---------
@@ -34,6 +35,10 @@ tree and outline; the ECO revision differs only in cell sizes, threshold voltage
      - 600 ps (1.667 GHz), also timed at 625 and 652 ps
      - build/compact600/eco2, from make compact600-eco on the compact's routed database
      - build/compact600/views (make compact600-eco-views)
+   * - fixed tile
+     - 600 ps (1.667 GHz), also timed at 625 and 652 ps
+     - build/compact600_fix1/patch, from make fix1-eco on the speed grade's routed database
+     - build/compact600_fix1/views (make fix1-eco-views)
 
 The ECO round added 483 cells (hold buffers) and resized 101, and moved one resized cell; every other
 cell is where the base has it. A die that was laid out against the base's views needs no change to
@@ -42,7 +47,8 @@ its grid, bumps or pin plan for the ECO revision; its timing at 625 ps uses the 
 The compact derivative is a different layout of the same RTL in a smaller outline, with its own pin
 plan, grid and clock tree, so a die laid out for the base needs a new floorplan for it. Its section
 below gives what differs. The speed grade is the compact after a timing ECO, and takes the compact's
-slot with no change at the die.
+slot with no change at the die. The fixed tile is the speed grade after a functional ECO that removes
+the reset-window defect, and takes the same slot. It is the tile to use on a new die of any bin.
 
 Clocks and resets
 -----------------
@@ -181,7 +187,8 @@ Not checked
   read that hold a few picoseconds worse than the block alone does, and the base leaves little room
   for it. The die should check those inputs on the base first.
 - Sign-off has no antenna rules for this kit.
-- The speed grade's DRC ran on sign-off's default draw of windows only (runs 26 and 27).
+- The speed grade's DRC ran on sign-off's default draw of windows only (runs 26 and 27), and so did
+  the fixed tile's (runs 29 and 30).
 
 Compact derivative
 ------------------
@@ -346,6 +353,38 @@ finds no failing endpoint at 625 ps or 652 ps either, in both modes at SS and FF
 of setup at SS). A die of a slower bin can take the speed grade's views with its own SDC period, or
 keep the compact's. Hold at FF is 7.6 ps in sign-off, as in the compact. Figures are from run 26, and
 release 1.2 (run 27, commit ef1080f) gave the same.
+
+Fixed tile
+----------
+
+The fixed tile is the speed grade's routed database with the reset-window fix (the interface
+document's erratum of the released tiles). The fabric's copy of the core's in-reset flag is taken by
+a synchronizer without reset, so a fabric reset that ends while the core is in reset no longer opens
+a window in which STATUS shows CORE_IN_RESET = 0 and a START is taken and then abandoned. The change
+is two inverters in place of two reset gates beside the register block, so the tile keeps the speed
+grade's slot: the same outline, pins and pin order, macros, power grid and supply pins, and clock
+tree. Its abstract equals the speed grade's in outline, all 1,005 pins and the supply pins (make
+fix1-check-abstract). A die laid out for the compact or the speed grade takes it with no change to its
+floorplan, bumps, feed points or pin plan, and its clock tree stays balanced to the compact's insertion
+delay: the mean arrivals at the registers are 332.6, 249.8 and 204.2 ps for core_clk and 189.1, 137.7
+and 108.8 ps for fabric_clk at SS, TT and FF, within 0.1 ps of the compact's.
+
+The fixed tile serves all three bins. It meets 600 ps in sign-off (setup +7.3 ps at SS, hold +7.6 ps
+at FF), and the flow's timer finds no failing endpoint at 625 or 652 ps, in both modes at SS and FF
+(+22.6 and +36.1 ps of setup at SS). Its port timing at 600 ps, the reset arcs of its timing models
+(185.7, 256.3 and 171.1 ps at SS for op_tready, res_tvalid and irq) and their bounds are the speed
+grade's. Power on the sign-off workload at 600 ps, at TT, is 196.5 mW (macros 120.6 mW, clock 32.4 mW,
+leakage 0.22 mW), an estimate on the same grounds as the base's, and the static drop on the worst rail
+is 1.23% (8.6 mV) with the compact's feed points. Figures are from run 29.
+
+A die that carries one of the four released tiles has the defect when the fabric reset ends while the
+core is in reset, or within its few in-reset cycles after core_rst_n rises, and software makes an
+access to STATUS or CONTROL within two fabric cycles after the block releases the fabric reset
+internally. A power-on that releases fabric_rst_n first is the usual case. Software on such a die
+waits at least four fabric_clk cycles (5 ns) after fabric_rst_n rises before its first access to STATUS
+or CONTROL. Where that wait cannot be arranged, a START that is followed at once by ABANDONED started
+no job, and software clears IRQ_STATUS.ABANDONED, waits for CORE_IN_RESET to clear and writes START
+again. A die with the fixed tile needs neither.
 
 Software
 --------

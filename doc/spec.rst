@@ -531,10 +531,11 @@ synthesized netlist, and to the patched RTL.
      - none, so the clock tree keeps its sinks
    * - cells added, removed or moved
      - 427 added or moved against the compact, none removed (run 26)
-     - at most 1,010 against the speed grade, 1% of its 101,066 placed cells
+     - at most 1,010 against the speed grade, 1% of its 101,066 placed cells; 2 added, 2 removed,
+       none moved (run 29)
    * - mean clock arrivals of core_clk and fabric_clk at SS, TT and FF
      - within 0.1 ps of the compact's (run 26)
-     - within 2 ps of the compact's (run 21)
+     - within 2 ps of the compact's (run 21); within 0.1 ps (run 29)
    * - paths touched
      -
      - fabric_clk at 1.25 ns

@@ -278,3 +278,21 @@ cells plus macros.
      - as run 26
      - 0 (default draw)
      - as run 26
+   * - 28 reset-window test on the frozen RTL (make check-window-fails)
+     - eba9707
+     - bench, 12 of 12 runs fail as they must, each on the first-cycle checks
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 29 fixed tile: patch stage and signoff --record
+     - 08998d2 (record 1da4b31)
+     - patch stage (2 cells added, 2 removed, no repair), sign-off PASS (29 checks); every own check
+     - +7.3 at 600 ps (sign-off); +10.0 (flow)
+     - 0
+     - +7.6 (sign-off)
+     - incremental
+     - 0 (default draw)
+     - 38,940 (17,873 cells, 21,067 macros)
