@@ -24,6 +24,9 @@ PATCH_LIBS := $(SLOW_LIBS)
 
 patch: $(ECO_DIR)/5_route.def
 
+# Sign-off reads the patched copies of the RTL and the testbench, so the layout's goal makes both
+eco: $(FIX_RTL) $(FIX_TB)
+
 # The changed registers and their cones, from the two synthesized netlists and the routed one
 $(ECO_DIR)/edits.sha: FORCE $(SYNTH_NETLIST) $(RELEASED_NETLIST) $(SPEED_GRADE_DIR)/5_route.v
 	$(call stamp,$(SYNTH_NETLIST) $(RELEASED_NETLIST) $(SPEED_GRADE_DIR)/5_route.v $(PATCH_LIBS) scripts/eco_cones.py)
