@@ -165,7 +165,8 @@ SIGNOFF_FLAGS ?=
 .PHONY: check check-model check-function
 check: check-model check-function xprop place check-floorplan check-floorplan-fails eq early check-route \
 	check-route-fails check-vt check-vt-fails check-scan check-scan-fails check-views-fails check-frozen-fails \
-	compact-check-floorplan-fails check-released-fails check-abstract-fails check-fix1-function check-window-fails
+	compact-check-floorplan-fails check-released-fails check-abstract-fails check-fix1-function check-window-fails \
+	check-fix1-start check-fix1-start-fails
 
 # The model's tests need pytest and NumPy; they are installed here when missing, so that make signoff
 # from a clean checkout runs them on a machine that lacks them
@@ -198,6 +199,55 @@ check-window-fails: $(FIX_TB)
 	if [ $$status = 0 ] || [ $$runs != $(words $(BENCH_RUNS)) ] || [ -n "$$missed" ]; then \
 		echo "check-window-fails: bench exit $$status, $$runs runs, without the power-on failure:$${missed:- none}"; exit 1; fi; \
 	echo "check-window-fails: the patched testbench failed every run on the frozen RTL, as it must"
+
+# A START in the first fabric cycle after a fabric reset alone, with the core running, is accepted in
+# functional and test mode. It must pass on the patched RTL, and must fail on a copy whose flag
+# synchronizer resets to 1, which refuses that START.
+START_DIR := $(FIX_BUILD)/start
+START_BENCH := eco/fix1/fabric_start_tb.sv tb/spg_ahb_master.sv
+START_PERIOD_NS := 0.600
+START_MEMORIES := $(addprefix $(START_DIR)/models/,$(notdir $(BENCH_MEMORIES)))
+START_BAD_RTL := $(patsubst $(FIX_SRC)/%,$(START_DIR)/bad/%,$(FIX_RTL))
+START_FAILURE := 'BENCH FAIL: (functional|test) mode: START in the first cycle after a fabric reset alone got an ERROR response'
+
+# The kit model copies come from the testbench's own rule, run by a make with BENCH_DIR in this folder.
+# That make has the rule already and skips this one, which would otherwise call itself.
+ifneq ($(START_MEMORIES),$(BENCH_MEMORIES))
+$(START_MEMORIES): FORCE
+	@$(MAKE) --no-print-directory --silent LAYOUT=base BENCH_DIR=$(START_DIR) $@
+endif
+
+# $(1): RTL files, $(2): folder of the log and the exit status
+define fabric_start_run
+@mkdir -p $(2)
+@start=$$(date +%s); \
+$(SIM_FOUR_STATE) fabric_start_tb $(1) $(START_BENCH) $(START_MEMORIES) $(addprefix -v ,$(BENCH_CELLS)) \
+	+period_ns=$(START_PERIOD_NS) > $(2)/sim.log 2>&1; \
+echo $$? > $(2)/status; \
+grep -E '^BENCH|START taken' $(2)/sim.log; \
+echo "fabric start: simulator exit $$(cat $(2)/status), $$(($$(date +%s) - start)) s, log in $(2)/sim.log"
+endef
+
+.PHONY: check-fix1-start check-fix1-start-fails
+check-fix1-start: $(FIX_RTL) $(START_MEMORIES)
+	$(call fabric_start_run,$(FIX_RTL),$(START_DIR)/patched)
+	@test "$$(cat $(START_DIR)/patched/status)" = 0 && [ "$$(tail -1 $(START_DIR)/patched/sim.log)" = "BENCH PASS" ] \
+		|| { echo 'check-fix1-start: FAIL'; exit 1; }
+	@echo 'check-fix1-start: the START in the first cycle after a fabric reset alone was accepted in both modes'
+
+check-fix1-start-fails: $(FIX_RTL) $(START_MEMORIES)
+	@rm -rf $(START_DIR)/bad && mkdir -p $(START_DIR)/bad/rtl
+	@cp $(FIX_RTL) $(START_DIR)/bad/rtl/
+	@sed -i "s/spg_sync #(.HAS_RESET(1'b0)) u_flag_sync/spg_sync #(.HAS_RESET(1'b1), .RESET_VALUE(1'b1)) u_flag_sync/" \
+		$(START_DIR)/bad/rtl/spg_regs.sv
+	@grep -q "spg_sync #(.HAS_RESET(1'b1), .RESET_VALUE(1'b1)) u_flag_sync" $(START_DIR)/bad/rtl/spg_regs.sv \
+		|| { echo 'check-fix1-start-fails: the flag synchronizer of the copy was not changed'; exit 1; }
+	$(call fabric_start_run,$(START_BAD_RTL),$(START_DIR)/bad)
+	@modes=$$(grep -oE $(START_FAILURE) $(START_DIR)/bad/sim.log | sort -u | wc -l); \
+	if [ "$$(cat $(START_DIR)/bad/status)" = 0 ] || [ $$modes != 2 ]; then \
+		echo "check-fix1-start-fails: simulator exit $$(cat $(START_DIR)/bad/status), START refused in $$modes of 2 modes"; \
+		exit 1; fi
+	@echo 'check-fix1-start-fails: the copy with a reset value of 1 refused the START in both modes, as it must'
 
 # Sign-off of both revisions, the base and then the ECO revision: every stage to GDS and the views,
 # the sign-off command, then the project's own checks. Each of them runs even when one before it fails;
