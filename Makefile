@@ -249,6 +249,26 @@ check-fix1-start-fails: $(FIX_RTL) $(START_MEMORIES)
 		exit 1; fi
 	@echo 'check-fix1-start-fails: the copy with a reset value of 1 refused the START in both modes, as it must'
 
+# The same test on the fixed tile's routed netlist, with the scan shift run's cell models and the
+# bench's memory copies
+START_NETLIST ?= $(FIX_BUILD)/patch/5_route.v
+START_NETLIST_MODELS := $(filter-out $(KIT_VERILOG)/fakeram%,$(SCAN_MODELS)) $(START_MEMORIES)
+
+.PHONY: check-fix1-start-netlist
+check-fix1-start-netlist: $(START_NETLIST_MODELS)
+	@test -f $(START_NETLIST) || { echo "check-fix1-start-netlist: no $(START_NETLIST); make fix1-eco builds it"; exit 1; }
+	@mkdir -p $(START_DIR)/netlist
+	@$(call scan_netlist,$(START_NETLIST),$(START_DIR)/netlist/netlist.v)
+	@start=$$(date +%s); \
+	$(SCAN_SIM_RUN) fabric_start_tb $(START_DIR)/netlist/netlist.v $(START_BENCH) $(addprefix -v ,$(START_NETLIST_MODELS)) \
+		+period_ns=$(START_PERIOD_NS) > $(START_DIR)/netlist/sim.log 2>&1; \
+	echo $$? > $(START_DIR)/netlist/status; \
+	grep -E '^BENCH|START taken' $(START_DIR)/netlist/sim.log; \
+	echo "fabric start: simulator exit $$(cat $(START_DIR)/netlist/status), $$(($$(date +%s) - start)) s, log in $(START_DIR)/netlist/sim.log"
+	@test "$$(cat $(START_DIR)/netlist/status)" = 0 && [ "$$(tail -1 $(START_DIR)/netlist/sim.log)" = "BENCH PASS" ] \
+		|| { echo 'check-fix1-start-netlist: FAIL'; exit 1; }
+	@echo 'check-fix1-start-netlist: the routed netlist accepted the START in both modes'
+
 # Sign-off of both revisions, the base and then the ECO revision: every stage to GDS and the views,
 # the sign-off command, then the project's own checks. Each of them runs even when one before it fails;
 # the failures are listed at the end. A verdict of SIGNOFF OPEN exits 0, so its line is printed last.

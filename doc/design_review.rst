@@ -279,7 +279,9 @@ changes as patches.
        routed database. The released tiles carry the defect as an erratum in the interface.
      - the patched testbench's power-on sequence, which fails on the frozen RTL (make
        check-window-fails, run 28) and passes on the patched RTL and on both netlists of the fixed tile
-       (sign-off's bench and gatesim, run 29)
+       (sign-off's bench and gatesim, run 29); a START in the first cycle after a fabric reset alone
+       is still accepted on the patched RTL, and refused on a copy whose flag copy resets to 1 (make
+       check-fix1-start and check-fix1-start-fails, run 31)
    * - R32
      - With the fixed RTL in rtl/, every layout would be synthesized from it, and every configuration
        takes design.json, which lists rtl/. The four released layouts would then no longer equal

@@ -35,6 +35,12 @@ Run by hand on the frozen RTL, the testbench passes, as the released tiles accep
 The bad copy also fails the patched bench's first-cycle STATUS read, so that read alone would have
 caught this wrong fix, but only the new test shows the START itself accepted.
 
-Not run: the directed test runs on the RTL alone, not on the fixed tile's synthesized or routed
-netlist, and it is not part of sign-off's bench, whose twelve runs and release record were left as
-signed off in release 1.3 (run 30).
+make check-fix1-start-netlist runs the same testbench on the fixed tile's routed netlist, with the
+cell models of the scan shift run. On the netlist of the release run (run 30) it passed in 1 s, with
+the same lines as on the RTL. As a probe of our own, done once by hand, a copy of that netlist with the
+patch's inverter fix1_0 changed to a buffer failed in both modes (STATUS 00000010 after power-on and
+in the first cycle, the START refused), so the netlist run sees the patched cells.
+
+Not run: the directed test is not part of sign-off's bench, whose twelve runs and release record were
+left as signed off in release 1.3 (run 30), and the netlist run is not in make release or CI, which
+has no fixed tile's netlist.
