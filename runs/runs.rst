@@ -296,3 +296,21 @@ cells plus macros.
      - incremental
      - 0 (default draw)
      - 38,940 (17,873 cells, 21,067 macros)
+   * - 30 release 1.3: make release from a clean checkout, release bars
+     - 1377832
+     - fixed tile sign-off, PASS (30 checks, record 18 of 18); every own check; the four released DEFs equal to release 1.2's
+     - +7.3 at 600 ps (sign-off)
+     - 0
+     - +7.6 (sign-off)
+     - as run 29
+     - 0 (default draw)
+     - as run 29
+   * - 31 directed test of a START after a fabric reset alone
+     - 1377832
+     - RTL and routed netlist pass in both modes; the bad copy fails, as it must
+     -
+     -
+     -
+     -
+     -
+     -

@@ -10,48 +10,64 @@ and report them. The block is built flat in ASAP7 with 36 SRAM macros, closed at
 clock, and then taken to 625 ps by timing ECO on the routed database. A compact derivative lays the
 same RTL out afresh at 625 ps in a die of 89.5% of the base's area, so that one tile serves dies
 with either memory bin. Its speed grade takes the compact to 600 ps for the 10.0 Gb/s stack bin by
-two timing ECO rounds on the compact's routed database, and keeps the compact's slot exactly.
+two timing ECO rounds on the compact's routed database, and keeps the compact's slot exactly. The
+fixed tile is the speed grade with the reset-window fix, a functional ECO on its routed database that
+changes two cells' worth of logic, and is the tile for a new die of any bin.
 
 ![Routed layout](runs/layout_routed.png)
 
-Release 1.2 adds the speed grade. One `make release SIGNOFF_FLAGS=--release` from a clean checkout
-of commit ef1080f built the compact and the two rounds at 600 ps and gave SIGNOFF PASS on the speed
-grade (30 checks, none pending, the record check passed on all 18 figures), every check of our own passed, and the
-base, ECO round 1 and the compact rebuilt in the same command have routed layouts identical, byte
-for byte, to release 1.1's (run 27). Their sign-offs are those of release 1.1 (run 23, commit
-8c04d54), whose configurations and layouts are unchanged: SIGNOFF PASS on the base at 652 ps, ECO
-round 1 at 625 ps and the compact at 625 ps. The compact's die is 282.96 x 212.22 um (60,050 um2,
-89.5% of the base's), and the speed grade's is the same.
+Release 1.3 adds the fixed tile. One `make release SIGNOFF_FLAGS=--release` from a clean checkout of
+commit 1377832 built the compact, the speed grade's two rounds and the patch stage, and gave SIGNOFF
+PASS on the fixed tile (30 checks, none pending, the record check passed on all 18 figures), every
+check of our own passed, and the base, ECO round 1, the compact and the speed grade rebuilt in the
+same command have routed layouts identical, byte for byte, to release 1.2's (run 30). Their
+sign-offs are those of release 1.1 (run 23, commit 8c04d54: SIGNOFF PASS on the base at 652 ps, ECO
+round 1 at 625 ps and the compact at 625 ps) and release 1.2 (run 27, commit ef1080f: SIGNOFF PASS
+on the speed grade at 600 ps), whose configurations' settings and layouts are unchanged. The
+compact's die is 282.96 x 212.22 um (60,050 um2, 89.5% of the base's), and the speed grade's and the
+fixed tile's are the same.
+
+## Erratum of the released tiles
+
+The four released tiles (base, ECO revision, compact and speed grade) clear the fabric side's copy of
+the core's in-reset flag in a fabric reset. When the fabric reset ends while the core is in reset, as at
+a power-on that releases fabric_rst_n first, STATUS reads CORE_IN_RESET = 0 for two fabric cycles, and a
+START written then gets OKAY and is reported ABANDONED instead of getting the ERROR response. Software
+on a die with a released tile waits four fabric_clk cycles after fabric_rst_n rises before its first
+access to STATUS or CONTROL. doc/interface.rst gives the conditions and the workaround, and the fixed
+tile does not have the defect (runs 28 and 29).
 
 ## Targets and results
 
 The figures of the base, the ECO revision and the compact are from run 23 (release 1.1): sign-off's
 whole runs of the three configurations in `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of 8c04d54, and our own checks in the same command. The speed grade's are from run 27
-(release 1.2), whose figures equal those of run 26, its record. The routed layouts are identical to those of runs 17 (base and ECO revision) and 21
-(compact), each record check found the recorded figures equal, and the base's and the compact's
-sign-off reports equal those of runs 22 and 21 in every figure but the simulation's run time. The
-compact's routed layout is pictured in runs/compact_routed.png.
+(release 1.2), whose figures equal those of run 26, its record. The fixed tile's are from run 30
+(release 1.3), whose figures equal those of run 29, its record. The routed layouts are identical to
+those of runs 17 (base and ECO revision) and 21 (compact), each record check found the recorded
+figures equal, and the base's and the compact's sign-off reports equal those of runs 22 and 21 in
+every figure but the simulation's run time. The compact's routed layout is pictured in
+runs/compact_routed.png.
 
-| Target | Specification | Base, 652 ps | ECO round 1, 625 ps | Compact, 625 ps | Speed grade, 600 ps |
-|---|---|---|---|---|---|
-| core clock period, func | 652 ps, then 625 ps; 600 ps for the speed grade | met: setup +20.2 ps at SS, +111.7 at TT, +159.9 at FF | met: setup +8.9 ps at SS, +98.5 at TT, +145.1 at FF | met: setup +16.9 ps at SS, +104.8 at TT, +144.0 at FF; at 652 ps +15.5 at SS (flow's timer) | met in both timers: setup +7.3 ps at SS, +89.4 at TT, +133.0 at FF (sign-off), +10.0 at SS (flow's timer); at 625 and 652 ps +22.6 and +36.1 at SS (flow's timer) |
-| hold, func | slack >= 0 at SS and FF | +22.1 ps at SS, +13.1 at TT, +1.9 at FF | +24.9 ps at SS, +15.2 at TT, +8.1 at FF | +21.9 ps at SS, +12.8 at TT, +7.6 at FF | +21.9 ps at SS, +13.3 at TT, +7.6 at FF |
-| scan shift mode, 5 ns | setup and hold >= 0 | setup +2108.8 ps at SS, hold +1.9 ps at FF | setup +2108.8 ps at SS, hold +8.1 ps at FF | setup +2164.0 ps at SS, hold +7.6 ps at FF | setup +2207.3 ps at SS, hold +7.6 ps at FF |
-| clock tree | slew at most 60 ps at TT; port registers within 5% or 30 ps of the mean | slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps (core_clk, SS) | the base's tree, unchanged: slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps | its own tree: slew 27.1 ps, skew 24.2 ps, port skew 10.4 ps, latency 333 ps | the compact's tree, unchanged: slew 27.1 ps, skew 24.2 ps, port skew 10.3 ps; mean arrivals within 0.1 ps of the compact's at SS, TT and FF (core_clk 332.6, 249.8, 204.2 ps) |
-| router violations, DRC, LVS | none | 0; DRC 0 markers in rules that stock blocks pass (138 of 690 windows; 169,516 markers in the 15 rules that stock blocks break); LVS passes | 0; DRC 0 (138 windows; 169,529 stock markers); LVS passes | 0; DRC 0 (128 of 638 windows; 167,050 stock markers; three further draws also 0, run 23); LVS passes | 0; DRC 0 (default draw; 167,043 stock markers); LVS passes |
-| static IR drop | 2.5% per rail | 0.97% (6.8 mV), fed at 210 VDD and 200 VSS points under the bumps | 1.00% (7.0 mV), at the same points | 1.21% (8.5 mV), fed at 175 VDD and 140 VSS points | 1.23% (8.6 mV), at the compact's feed points |
-| power (estimate: typical-only memory views) | macros 24 x 4 + 12 x 2 = 120 mW | 185.9 mW at TT on the workload, of which macros 120.5, clock 25.7, leakage 0.18 | 188.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 26.7, leakage 0.18 | 193.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 31.2, leakage 0.22 | 196.7 mW at TT on the workload at 600 ps, of which macros 120.6, clock 32.5, leakage 0.22 |
-| SLVT share (make check-vt) | at most 35%, base at or under about 25% | 10.4% of 99,822 standard cells | 10.3% of 100,305 | 13.2% of 100,650 | 13.2% of 101,066 |
-| ECO changes | under 4% of the base's cells added or moved (of the compact's for the speed grade) | | 483 added, 1 moved: 484, against at most 3,992 (4% of 99,822); 101 resized |  | 416 added, 11 moved: 427, against fewer than 4,026 (4% of the compact's 100,650); 270 resized |
-| frozen design | RTL, logic, macros, pins, grid, clock tree, outline | | sign-off's frozen check and make check-frozen pass; equivalent to the RTL | a new layout of the frozen RTL (9d0aba4) | sign-off's frozen check against the compact (ports, logic, clock tree, pins, pin order, outline, M8 and M9) and make compact600-check-frozen pass; equivalent to the RTL; the LEF equals the compact's in outline and every pin |
-| utilization, outline | 58%, 4:3, fixed at RTL freeze | 58% of the scan-inserted netlist in a die of 299.16 x 224.37 um (67,122.5 um2); 60.1% routed | the same outline | 64.6% of the scan-inserted netlist in a die of 282.96 x 212.22 um (60,049.8 um2, at most 60,410); 67.7% routed | the compact's outline; 67.7% routed |
-| merge rate, sustained workload | at least 5.4 triples per pass cycle | 5.54 | the same RTL | 5.54 | 5.54 |
-| synthesized cells | about 80,000 planned, ceiling 160,000 | 88,062 (27,555 flip-flops), 99,822 placed with scan, tree and repair | 100,305 placed, 60.2% routed | 87,676 at 625 ps (27,555 flip-flops), 100,650 placed | the compact's netlist, 101,066 placed |
-| macros | 36 | 36 (12 fakeram7_256x32, 24 fakeram_256x64) | the same 36, in the same places | the same 36, stacked two high in the west | the compact's 36, in the same places |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | the same RTL | 99.6% of lines, 99.1% of branches | 99.6% of lines, 99.1% of branches |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; a second draw (seed 7) 28 of 30, 18 of 20 (run 05) | the same RTL | 27 of 30, 19 of 20 (the same draw) | 27 of 30, 19 of 20 (the same draw) |
-| equivalence, gate-level simulation, scan chains | proved; bench passes on both netlists; every chain shifts | EQUIVALENT; gatesim 24 of 24; 16 of 16 chains | EQUIVALENT (make eco-eq and sign-off's equiv); gatesim 24 of 24; 16 of 16 chains (make eco-check-scan) | EQUIVALENT; gatesim 24 of 24; 16 of 16 chains | EQUIVALENT (make compact600-eco-eq and sign-off's equiv); gatesim 24 of 24; 16 of 16 chains |
+| Target | Specification | Base, 652 ps | ECO round 1, 625 ps | Compact, 625 ps | Speed grade, 600 ps | Fixed tile, 600 ps |
+|---|---|---|---|---|---|---|
+| core clock period, func | 652 ps, then 625 ps; 600 ps for the speed grade | met: setup +20.2 ps at SS, +111.7 at TT, +159.9 at FF | met: setup +8.9 ps at SS, +98.5 at TT, +145.1 at FF | met: setup +16.9 ps at SS, +104.8 at TT, +144.0 at FF; at 652 ps +15.5 at SS (flow's timer) | met in both timers: setup +7.3 ps at SS, +89.4 at TT, +133.0 at FF (sign-off), +10.0 at SS (flow's timer); at 625 and 652 ps +22.6 and +36.1 at SS (flow's timer) | met in both timers: setup +7.3 ps at SS, +89.4 at TT, +133.0 at FF (sign-off), +10.0 at SS (flow's timer); at 625 and 652 ps +22.6 and +36.1 at SS (flow's timer) |
+| hold, func | slack >= 0 at SS and FF | +22.1 ps at SS, +13.1 at TT, +1.9 at FF | +24.9 ps at SS, +15.2 at TT, +8.1 at FF | +21.9 ps at SS, +12.8 at TT, +7.6 at FF | +21.9 ps at SS, +13.3 at TT, +7.6 at FF | +21.9 ps at SS, +13.3 at TT, +7.6 at FF |
+| scan shift mode, 5 ns | setup and hold >= 0 | setup +2108.8 ps at SS, hold +1.9 ps at FF | setup +2108.8 ps at SS, hold +8.1 ps at FF | setup +2164.0 ps at SS, hold +7.6 ps at FF | setup +2207.3 ps at SS, hold +7.6 ps at FF | setup +2207.3 ps at SS, hold +7.6 ps at FF |
+| clock tree | slew at most 60 ps at TT; port registers within 5% or 30 ps of the mean | slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps (core_clk, SS) | the base's tree, unchanged: slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps | its own tree: slew 27.1 ps, skew 24.2 ps, port skew 10.4 ps, latency 333 ps | the compact's tree, unchanged: slew 27.1 ps, skew 24.2 ps, port skew 10.3 ps; mean arrivals within 0.1 ps of the compact's at SS, TT and FF (core_clk 332.6, 249.8, 204.2 ps) | the speed grade's tree, unchanged: slew 27.1 ps, skew 24.2 ps, port skew 10.4 ps; mean arrivals within 0.1 ps of the compact's at SS, TT and FF |
+| router violations, DRC, LVS | none | 0; DRC 0 markers in rules that stock blocks pass (138 of 690 windows; 169,516 markers in the 15 rules that stock blocks break); LVS passes | 0; DRC 0 (138 windows; 169,529 stock markers); LVS passes | 0; DRC 0 (128 of 638 windows; 167,050 stock markers; three further draws also 0, run 23); LVS passes | 0; DRC 0 (default draw; 167,043 stock markers); LVS passes | 0; DRC 0 (default draw; 167,045 stock markers); LVS passes |
+| static IR drop | 2.5% per rail | 0.97% (6.8 mV), fed at 210 VDD and 200 VSS points under the bumps | 1.00% (7.0 mV), at the same points | 1.21% (8.5 mV), fed at 175 VDD and 140 VSS points | 1.23% (8.6 mV), at the compact's feed points | 1.23% (8.6 mV), at the compact's feed points |
+| power (estimate: typical-only memory views) | macros 24 x 4 + 12 x 2 = 120 mW | 185.9 mW at TT on the workload, of which macros 120.5, clock 25.7, leakage 0.18 | 188.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 26.7, leakage 0.18 | 193.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 31.2, leakage 0.22 | 196.7 mW at TT on the workload at 600 ps, of which macros 120.6, clock 32.5, leakage 0.22 | 196.5 mW at TT on the workload at 600 ps, of which macros 120.6, clock 32.4, leakage 0.22 |
+| SLVT share (make check-vt) | at most 35%, base at or under about 25% | 10.4% of 99,822 standard cells | 10.3% of 100,305 | 13.2% of 100,650 | 13.2% of 101,066 | 13.2% of 101,066 |
+| ECO changes | under 4% of the base's cells added or moved (of the compact's for the speed grade) | | 483 added, 1 moved: 484, against at most 3,992 (4% of 99,822); 101 resized |  | 416 added, 11 moved: 427, against fewer than 4,026 (4% of the compact's 100,650); 270 resized | 2 added, 2 removed, 0 moved: 4, against at most 1,010 (1% of the speed grade's 101,066); 0 resized |
+| frozen design | RTL, logic, macros, pins, grid, clock tree, outline | | sign-off's frozen check and make check-frozen pass; equivalent to the RTL | a new layout of the frozen RTL (9d0aba4) | sign-off's frozen check against the compact (ports, logic, clock tree, pins, pin order, outline, M8 and M9) and make compact600-check-frozen pass; equivalent to the RTL; the LEF equals the compact's in outline and every pin | sign-off's frozen check against the speed grade (ports, clock tree, pins, pin order, outline, M8 and M9) and make fix1-check-frozen pass; the logic changes in the two stages of u_regs.u_flag_sync only; equivalent to the patched RTL; the LEF equals the speed grade's in outline and every pin |
+| utilization, outline | 58%, 4:3, fixed at RTL freeze | 58% of the scan-inserted netlist in a die of 299.16 x 224.37 um (67,122.5 um2); 60.1% routed | the same outline | 64.6% of the scan-inserted netlist in a die of 282.96 x 212.22 um (60,049.8 um2, at most 60,410); 67.7% routed | the compact's outline; 67.7% routed | the compact's outline; 67.7% routed |
+| merge rate, sustained workload | at least 5.4 triples per pass cycle | 5.54 | the same RTL | 5.54 | 5.54 | 5.54 |
+| synthesized cells | about 80,000 planned, ceiling 160,000 | 88,062 (27,555 flip-flops), 99,822 placed with scan, tree and repair | 100,305 placed, 60.2% routed | 87,676 at 625 ps (27,555 flip-flops), 100,650 placed | the compact's netlist, 101,066 placed | 88,310 from the patched RTL at 625 ps (files.synth); the speed grade's netlist with the patch, 101,066 placed |
+| macros | 36 | 36 (12 fakeram7_256x32, 24 fakeram_256x64) | the same 36, in the same places | the same 36, stacked two high in the west | the compact's 36, in the same places | the speed grade's 36, in the same places |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | the same RTL | 99.6% of lines, 99.1% of branches | 99.6% of lines, 99.1% of branches | 99.6% of lines, 99.1% of branches (patched RTL) |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; a second draw (seed 7) 28 of 30, 18 of 20 (run 05) | the same RTL | 27 of 30, 19 of 20 (the same draw) | 27 of 30, 19 of 20 (the same draw) | 27 of 30, 19 of 20 (patched RTL, the same draw) |
+| equivalence, gate-level simulation, scan chains | proved; bench passes on both netlists; every chain shifts | EQUIVALENT; gatesim 24 of 24; 16 of 16 chains | EQUIVALENT (make eco-eq and sign-off's equiv); gatesim 24 of 24; 16 of 16 chains (make eco-check-scan) | EQUIVALENT; gatesim 24 of 24; 16 of 16 chains | EQUIVALENT (make compact600-eco-eq and sign-off's equiv); gatesim 24 of 24; 16 of 16 chains | EQUIVALENT to the patched RTL (make fix1-eco-eq and sign-off's equiv and rtl); gatesim 24 of 24 with the patched testbench; 16 of 16 chains |
 
 ## Revisions
 
@@ -68,6 +84,8 @@ tags are kept in the repository as well.
 | release 1.1 | 8c04d54 | v1.1 | all three configurations signed off by one `make signoff` from a clean checkout, with the release bars (run 23) |
 | speed grade, 600 ps | 32faa7c | | `make compact600-eco`: rounds 1 and 2 on the compact's routed database (run 25), signed off with `--record` (run 26) |
 | release 1.2 | ef1080f | v1.2 | the speed grade signed off by one `make release` from a clean checkout, with the release bars, and the three released layouts rebuilt equal to release 1.1's (run 27) |
+| fixed tile, 600 ps | 08998d2 | | `make fix1-eco`: the reset-window fix as a functional ECO on the speed grade's round 2 (runs 28 and 29), signed off with `--record` (run 29, record 1da4b31) |
+| release 1.3 | 1377832 | v1.3 | the fixed tile signed off by one `make release` from a clean checkout, with the release bars, and the four released layouts rebuilt equal to release 1.2's (run 30) |
 
 ## Building and checking
 
@@ -77,10 +95,12 @@ floorplan, placement, clock tree, global and detailed routing, the equivalence o
 with the RTL, sign-off's early constraint and tap checks, and the project's own checks of the
 floorplan, the routed layout, the SLVT share and the scan chains, and the failing cases of the views
 and frozen-grid checks, each beside a case that it must fail. `.ci/run` installs what these need and
-runs it. The ECO rounds, the compact's layout and the speed grade run in `make signoff`, not in CI; CI
-sees only the failing cases of the compact's floorplan check, the released-layout comparison and the
-abstract comparison.Stages are redone only when the content of
-their inputs changes, and `build/` holds every result.
+runs it. CI also runs the fixed tile's patched testbench on the patched RTL and the same testbench
+on the frozen RTL, which must fail, and the directed test of a START after a fabric reset alone. The
+ECO rounds, the compact's layout, the speed grade and the fixed tile's patch stage run in `make
+signoff` and `make release`, not in CI; CI sees only the failing cases of the compact's floorplan
+check, the released-layout comparison and the abstract comparison. Stages are redone only when the
+content of their inputs changes, and `build/` holds every result.
 
 | Target | What it does |
 |---|---|
@@ -97,7 +117,10 @@ their inputs changes, and `build/` holds every result.
 | `make check-floorplan`, `make check-route`, `make check-vt`, `make check-scan` | the floorplan and scan targets on the placed layout, the routed layout against signoff/pending, the SLVT share, and the scan shift simulation through every chain; each has a `-fails` target that must see it fail, as do the views' own check (`check-views-fails`) and `check-frozen` |
 | `make power-sources` | sign-off's supply feed points under the bumps, from the routed grid |
 | `make compact600-TARGET` | any target above for the speed grade at 600 ps (`LAYOUT=compact600`): `make compact600-eco` runs its rounds on the compact's routed database into `build/compact600/` with the settings and fixes in `flow/scutum_spgemm_compact600/`, and `compact600-eco-timing`, `-eco-views`, `-eco-eq`, `-eco-checks` and `-check-abstract` (its LEF against the compact's) work as for the ECO revision; `make signoff-compact600` signs it off, and `make signoff` runs it after the compact |
-| `make release` | release 1.2: the speed grade built and signed off (`SIGNOFF_FLAGS=--release`), its own checks beside the sign-off, and beside them the base, ECO round 1 and the compact rebuilt and compared with release 1.1's routed DEFs (`make check-released`, against runs/release_1_1_layouts.sha256) |
+| `make fix1-TARGET` | any target above for the fixed tile (`LAYOUT=compact600_fix1`), after the speed grade's last round and views: `make fix1-eco` applies the patches of `eco/fix1/` to copies of `rtl/` and `tb/`, synthesizes the patched RTL into `build/compact600_fix1/syn`, and runs the patch stage on the speed grade's round 2 into `build/compact600_fix1/patch`; `-eco-views`, `-eco-eq`, `-check-abstract` and `-eco-own-checks` (every check of its own, the four-state run of the patched testbench included) work as for the speed grade; `make signoff-fix1` signs it off, and `make signoff` runs it after the speed grade |
+| `make check-window-fails`, `make check-fix1-function` | the patched testbench on the frozen RTL, which must fail every run on the reset-window checks, and sign-off's bench of the patched testbench on the patched RTL; both run in CI |
+| `make check-fix1-start`, `make check-fix1-start-fails` | the directed test of a START in the first cycle after a fabric reset alone, on the patched RTL, and on a copy whose flag synchronizer resets to 1, which must fail; both run in CI; `make check-fix1-start-netlist` runs it on the fixed tile's routed netlist, once `make fix1-eco` has built it |
+| `make release` | release 1.3: the fixed tile built and signed off (`SIGNOFF_FLAGS=--release`), its own checks beside the sign-off, and beside them the base and ECO round 1 rebuilt, then the four released layouts compared with release 1.2's routed DEFs (`make check-released`, against runs/release_1_2_layouts.sha256) |
 | `make compact-TARGET` | any target above for the compact derivative (`LAYOUT=compact`): its synthesis at 625 ps and layout in `build/compact/`, its views, its checks with its own floorplan targets, and `make compact-timing-652`, the routed compact timed at 652 ps; `make signoff-compact` signs it off, and `make signoff` runs it beside the base and the ECO revision |
 
 The project needs the `signoff` command (the sign-off), OpenROAD, Verilator, KLayout, Python 3 with
@@ -105,8 +128,9 @@ NumPy and pytest, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, a
 place-and-route, simulation and equivalence tools named in [tools/README.rst](tools/README.rst),
 which also gives their versions and the step each one runs. Only SIGNOFF PASS from `signoff run
 signoff/scutum_spgemm.toml` (the base), `signoff run signoff/scutum_spgemm_eco.toml` (the ECO
-revision), `signoff run signoff/scutum_spgemm_compact.toml` (the compact) and `signoff run
-signoff/scutum_spgemm_compact600.toml` (the speed grade) is a sign-off.
+revision), `signoff run signoff/scutum_spgemm_compact.toml` (the compact), `signoff run
+signoff/scutum_spgemm_compact600.toml` (the speed grade) and `signoff run
+signoff/scutum_spgemm_compact600_fix1.toml` (the fixed tile) is a sign-off.
 
 ## Contents
 
@@ -116,14 +140,15 @@ signoff/scutum_spgemm_compact600.toml` (the speed grade) is a sign-off.
 | `doc/interface.rst` | ports, stream formats, registers, errors, resets and what happens when requests meet |
 | `doc/design_review.rst` | the plan's review findings, their fixes and the tests that cover them |
 | `doc/integration.rst` | the hand-off note: what the die must provide around each copy, for each revision |
-| `rtl/` | the SystemVerilog, one module per file; `scutum_spgemm` is the top |
+| `rtl/` | the SystemVerilog, one module per file; `scutum_spgemm` is the top; frozen as released |
+| `eco/fix1/` | the fixed tile's RTL and testbench patches, which make applies to copies, and its design file |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking testbench, and the scan shift testbench of the netlist |
 | `constraints/` | the SDC of each mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts; the compact's own floorplan, macro, pin and placement scripts and floorplan targets in `flow/scutum_spgemm_compact/`; the speed grade's round settings and fixes in `flow/scutum_spgemm_compact600/` |
-| `scripts/` | the GDS merge, the routed-layout gate, the Vt, floorplan, scan, views and frozen-grid checks, the abstract comparison, the ECO's path report, the feed points |
-| `signoff/` | the sign-off configurations of the base, the ECO revision, the compact and the speed grade, their shared settings, the locked limits and the supply feed points; a pending list when an item is open (none is now) |
-| `runs/` | the runs table, a record of each run that decided something, runs/signoff.csv, release 1.1's layout sums, and the layout pictures |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts; the compact's own floorplan, macro, pin and placement scripts and floorplan targets in `flow/scutum_spgemm_compact/`; the speed grade's round settings and fixes in `flow/scutum_spgemm_compact600/`; the fixed tile's patch stage in `flow/scutum_spgemm_compact600_fix1/` |
+| `scripts/` | the GDS merge, the routed-layout gate, the Vt, floorplan, scan, views and frozen-grid checks, the abstract comparison, the ECO's path report, the functional ECO's cone finder, the configurations' merged settings, the feed points |
+| `signoff/` | the sign-off configurations of the base, the ECO revision, the compact, the speed grade and the fixed tile, their shared settings, the locked limits and the supply feed points; a pending list when an item is open (none is now) |
+| `runs/` | the runs table, a record of each run that decided something, runs/signoff.csv, the layout sums of releases 1.1 and 1.2, and the layout pictures |
 | `tools/` | everything that names a specific tool |
 
 ## Open items
@@ -153,11 +178,21 @@ signoff/scutum_spgemm_compact600.toml` (the speed grade) is a sign-off.
 - In the speed grade, DRC ran on sign-off's default draw of windows only (runs 26 and 27). Its inputs
   into the operand loader are its closest paths in sign-off (+7.3 ps at SS), which counts the input
   budget from a register clocked about 5 ps later than the flow's timer takes (run 25).
-- The release run of 1.2 ran `make release`: the speed grade's sign-off and own checks, and the
-  three released layouts rebuilt to their routed DEFs, not their sign-offs. It took 1 hour 52
-  minutes and left 16.1 GB of 47 GB available at its lowest (run 27). A whole `make signoff`
-  of all four configurations (base and ECO revision beside the compact and then the speed grade, about
-  6 hours) has not been run since the speed grade was added.
+- The release run of 1.3 ran `make release`: the fixed tile's sign-off and own checks, and the four
+  released layouts rebuilt to their routed DEFs, not their sign-offs. It took 52 minutes and left 18.5 GB of 47 GB available at its lowest (run 30). A
+  whole `make signoff` of all five configurations (base and ECO revision beside the compact, the speed
+  grade and the fixed tile, about 7 hours) has not been run since the speed grade was added; the
+  released configurations' merged settings were compared with release 1.2's instead and are the same
+  (scripts/merged_config.py, run 30).
+- In the fixed tile, DRC ran on sign-off's default draw of windows only (runs 29 and 30). Its routed
+  netlist is proved equal to the patched RTL by our own check with the compact's synthesis stages as
+  the guide; with the patched synthesis' stages the proof did not finish in its hour (run 29).
+- The reset-window test's check with the core released first relies on the core's in-reset flag
+  staying set for about ten core cycles after core_rst_n rises, which the interface document gives only
+  as "a few cycles" (run 28). The released test of a fabric reset alone makes no START in the first
+  cycle after it. Our directed test makes that START in both modes on the patched RTL (make
+  check-fix1-start, in CI) and on the fixed tile's routed netlist (make check-fix1-start-netlist, run
+  by hand on the release run's netlist), but it is not part of sign-off's bench (run 31).
 - Release 1.1's run took about 4 hours 10 minutes with two sign-offs side by side at
   `SIGNOFF_JOBS=7`, and left 2.3 GB of 47 GB free at its lowest (run 23). On a machine with less
   memory, run `make signoff-revisions` and then `make signoff-compacts`, one after the other (not
