@@ -103,8 +103,8 @@ testbench, the layout timed at 625 and 652 ps with no failing endpoint, and the 
 speed grade's (0 differences; its failing case fails with 3).
 
 Not checked in this run: DRC outside the default draw of windows, and the directed test of run 31,
-which make release does not run (it ran in the CI trial of 1377832 and by hand on the third attempt's
-netlist).
+which make release does not run. It ran in the CI trial of 1377832, and make check-fix1-start-netlist
+passed by hand on this run's routed netlist, which equals the third attempt's.
 
 Released layouts and configurations
 -----------------------------------
