@@ -307,17 +307,26 @@ COMPACT_MAKE_LOG := build/signoff/$(DESIGN)_compact.make.log
 # The compact's own simulations run in a folder of their own, since the base's may run at the same time
 COMPACT_BENCH_DIR := build/compact/bench
 
-# Every configuration: the base and then its ECO revision, and beside them the compact derivative, its
-# speed grade and the fixed tile, whose output goes to its own log and is printed when both are done. No
-# more than two sign-offs run at once, since a third does not fit the machine's memory.
+# Every configuration: the base and then its ECO revision, then the compact derivative, its speed grade
+# and the fixed tile, one sign-off at a time. Two sign-offs side by side, each with our own checks,
+# ran out of the machine's 47 GB twice (run 32). SIGNOFF_SIDE_BY_SIDE=1 runs the compacts beside the
+# revisions, with their output in a log of its own that is printed when both are done, as release 1.1
+# did; it needs more memory than that.
+SIGNOFF_SIDE_BY_SIDE ?= 0
+
 signoff: $(MACRO_LIBS)
 	@mkdir -p build/signoff
 	@failed=""; \
-	{ $(MAKE) --no-print-directory signoff-compacts > $(COMPACT_MAKE_LOG) 2>&1; echo $$? > $(COMPACT_MAKE_LOG).status; } & \
-	$(MAKE) --no-print-directory signoff-revisions || failed=" revisions"; \
-	wait; \
-	cat $(COMPACT_MAKE_LOG); \
-	[ "$$(cat $(COMPACT_MAKE_LOG).status)" = 0 ] || failed="$$failed compacts"; \
+	if [ "$(SIGNOFF_SIDE_BY_SIDE)" = 1 ]; then \
+		{ $(MAKE) --no-print-directory signoff-compacts > $(COMPACT_MAKE_LOG) 2>&1; echo $$? > $(COMPACT_MAKE_LOG).status; } & \
+		$(MAKE) --no-print-directory signoff-revisions || failed=" revisions"; \
+		wait; \
+		cat $(COMPACT_MAKE_LOG); \
+		[ "$$(cat $(COMPACT_MAKE_LOG).status)" = 0 ] || failed="$$failed compacts"; \
+	else \
+		$(MAKE) --no-print-directory signoff-revisions || failed=" revisions"; \
+		$(MAKE) --no-print-directory signoff-compacts || failed="$$failed compacts"; \
+	fi; \
 	grep -hE '^SIGNOFF ' $(SIGNOFF_LOG) $(ECO_SIGNOFF_LOG) $(COMPACT_SIGNOFF_LOG) $(COMPACT600_SIGNOFF_LOG) $(FIX1_SIGNOFF_LOG); \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; echo "make signoff: every configuration passed"
 

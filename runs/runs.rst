@@ -314,3 +314,12 @@ cells plus macros.
      -
      -
      -
+   * - 32 whole make signoff of five configurations, release bars
+     - b287aa2
+     - base and speed grade sign-offs killed for want of memory; ECO revision (30), compact (29) and fixed tile (30) PASS, base PASS (29) run again alone; every own check
+     - as runs 23, 27 and 30
+     - 0
+     - as runs 23, 27 and 30
+     - as runs 23, 27 and 30
+     - 0 (sampled draws)
+     - as runs 23, 27 and 30

@@ -110,7 +110,7 @@ content of their inputs changes, and `build/` holds every result.
 | `make views` | the hand-off views in `build/views/`: GDS, LEF, Liberty at the slow, fast and typical corners, netlist, SPEF and SDC |
 | `make eco`, `make eco-timing` | the timing ECO rounds at 625 ps on the base's routed database into `build/eco1/`, and the failing endpoints at 625 ps of the base (`build/eco0/`) and of each round |
 | `make eco-gds`, `make eco-views`, `make eco-eq`, `make eco-checks` | the ECO revision's GDS, views (`build/views_eco/`), equivalence, and our own checks: routed layout, SLVT share, scan chains, and `check-frozen` (supply wires, vias, pins and macros against the base) |
-| `make signoff` | every configuration: `make signoff-revisions`, which is `make signoff-base` (everything to GDS and the views, the sign-off command, every check of our own) and then `make signoff-eco` (the rounds, their GDS and views, sign-off of the ECO configuration, and the ECO's own checks), and beside it `make signoff-compacts`, which is `make signoff-compact` and then `make signoff-compact600`, whose output goes to build/signoff/scutum_spgemm_compact.make.log; `SIGNOFF_FLAGS=--release` makes it the release run, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, against which a release compares |
+| `make signoff` | every configuration, one after the other: `make signoff-revisions`, which is `make signoff-base` (everything to GDS and the views, the sign-off command, every check of our own) and then `make signoff-eco` (the rounds, their GDS and views, sign-off of the ECO configuration, and the ECO's own checks), then `make signoff-compacts`, which is `make signoff-compact`, `make signoff-compact600` and `make signoff-fix1`; `SIGNOFF_SIDE_BY_SIDE=1` runs the compacts beside the revisions, with their output in build/signoff/scutum_spgemm_compact.make.log, which needs more than 47 GB (run 32); `SIGNOFF_FLAGS=--release` makes it the release run, and `SIGNOFF_FLAGS=--record` renews runs/signoff.csv, against which a release compares |
 | `make bench`, `make xprop` | the testbench's runs, and the four-state run after reset |
 | `make eq` | equivalence of the last netlist of the flow with the RTL |
 | `make early` | the sign-off command's early checks on the placed layout |
@@ -121,7 +121,7 @@ content of their inputs changes, and `build/` holds every result.
 | `make check-window-fails`, `make check-fix1-function` | the patched testbench on the frozen RTL, which must fail every run on the reset-window checks, and sign-off's bench of the patched testbench on the patched RTL; both run in CI |
 | `make check-fix1-start`, `make check-fix1-start-fails` | the directed test of a START in the first cycle after a fabric reset alone, on the patched RTL, and on a copy whose flag synchronizer resets to 1, which must fail; both run in CI; `make check-fix1-start-netlist` runs it on the fixed tile's routed netlist, once `make fix1-eco` has built it |
 | `make release` | release 1.3: the fixed tile built and signed off (`SIGNOFF_FLAGS=--release`), its own checks beside the sign-off, and beside them the base and ECO round 1 rebuilt, then the four released layouts compared with release 1.2's routed DEFs (`make check-released`, against runs/release_1_2_layouts.sha256) |
-| `make compact-TARGET` | any target above for the compact derivative (`LAYOUT=compact`): its synthesis at 625 ps and layout in `build/compact/`, its views, its checks with its own floorplan targets, and `make compact-timing-652`, the routed compact timed at 652 ps; `make signoff-compact` signs it off, and `make signoff` runs it beside the base and the ECO revision |
+| `make compact-TARGET` | any target above for the compact derivative (`LAYOUT=compact`): its synthesis at 625 ps and layout in `build/compact/`, its views, its checks with its own floorplan targets, and `make compact-timing-652`, the routed compact timed at 652 ps; `make signoff-compact` signs it off, and `make signoff` runs it after the base and the ECO revision |
 
 The project needs the `signoff` command (the sign-off), OpenROAD, Verilator, KLayout, Python 3 with
 NumPy and pytest, the ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`, and the synthesis,
@@ -179,11 +179,13 @@ signoff/scutum_spgemm_compact600_fix1.toml` (the fixed tile) is a sign-off.
   into the operand loader are its closest paths in sign-off (+7.3 ps at SS), which counts the input
   budget from a register clocked about 5 ps later than the flow's timer takes (run 25).
 - The release run of 1.3 ran `make release`: the fixed tile's sign-off and own checks, and the four
-  released layouts rebuilt to their routed DEFs, not their sign-offs. It took 52 minutes and left 18.5 GB of 47 GB available at its lowest (run 30). A
-  whole `make signoff` of all five configurations (base and ECO revision beside the compact, the speed
-  grade and the fixed tile, about 7 hours) has not been run since the speed grade was added; the
-  released configurations' merged settings were compared with release 1.2's instead and are the same
-  (scripts/merged_config.py, run 30).
+  released layouts rebuilt to their routed DEFs, not their sign-offs. It took 52 minutes and left
+  18.5 GB of 47 GB available at its lowest (run 30). A whole `make signoff` of all five configurations
+  with the release bars followed (run 32). With two sign-offs side by side, as make signoff then ran
+  them, the machine ran out of memory twice and the base's and the speed grade's sign-offs were
+  killed. The base passed when run again alone, the ECO revision and the compact passed, and the fixed
+  tile passed (30 checks, record 18 of 18). The speed grade's sign-off was not run again, and stands as run 27. Make signoff
+  now runs one sign-off at a time (about four hours for all five), which has not been run whole.
 - In the fixed tile, DRC ran on sign-off's default draw of windows only (runs 29 and 30). Its routed
   netlist is proved equal to the patched RTL by our own check with the compact's synthesis stages as
   the guide; with the patched synthesis' stages the proof did not finish in its hour (run 29).
@@ -194,6 +196,5 @@ signoff/scutum_spgemm_compact600_fix1.toml` (the fixed tile) is a sign-off.
   check-fix1-start, in CI) and on the fixed tile's routed netlist (make check-fix1-start-netlist, run
   by hand on the release run's netlist), but it is not part of sign-off's bench (run 31).
 - Release 1.1's run took about 4 hours 10 minutes with two sign-offs side by side at
-  `SIGNOFF_JOBS=7`, and left 2.3 GB of 47 GB free at its lowest (run 23). On a machine with less
-  memory, run `make signoff-revisions` and then `make signoff-compacts`, one after the other (not
-  tried as a release).
+  `SIGNOFF_JOBS=7`, and left 2.3 GB of 47 GB free at its lowest (run 23). Run 32 ran out of memory
+  in the same order, so make signoff now runs one sign-off at a time unless SIGNOFF_SIDE_BY_SIDE=1.
