@@ -89,14 +89,16 @@
    end
  
 -  // Line value of a closing record
+-  logic        left_pair;
+-  logic        left_any;
 +  // First pair of the collected key: v0 + v1, else v2 + v3, else the two terms there are
-   logic        left_pair;
-+  logic        right_pair;
-   logic        left_any;
++  logic       left_pair;
++  logic       right_pair;
++  logic       left_any;
++  logic [1:0] pair_a_input;
++  logic [1:0] pair_b_input;
    logic [31:0] left_value;
    logic [31:0] right_value;
-+  logic [31:0] pair_a;
-+  logic [31:0] pair_b;
    logic [31:0] line_value;
  
    assign left_pair = present[0] & present[1];
@@ -104,27 +106,26 @@
    assign left_any = present[0] | present[1];
    assign left_value = present[0] ? value[0] : value[1];
    assign right_value = present[2] ? value[2] : value[3];
-+  assign pair_a = left_pair ? value[0] : (right_pair ? value[2] : left_value);
-+  assign pair_b = left_pair ? value[1] : (right_pair ? value[3] : right_value);
++  assign pair_a_input = left_pair ? 2'd0 : (right_pair ? 2'd2 : (present[0] ? 2'd0 : 2'd1));
++  assign pair_b_input = left_pair ? 2'd1 : (right_pair ? 2'd3 : (present[2] ? 2'd2 : 2'd3));
  
 +  // A record's data field carries its single term (v2 of four terms), then its sums
    always_comb begin
      case (terms)
        2'd3: line_value = value[2];
-@@ -109,6 +118,22 @@
+@@ -109,6 +118,21 @@
      endcase
    end
  
-+  // Operands that wait: the first pair of a record whose close found the adder taken, and v3 of a
-+  // four-term record until its second pair
-+  logic [31:0] hold_a;
-+  logic [31:0] hold_b;
++  // Operands that wait. A first pair that its close could not start takes its terms from the collector
++  // a cycle later, where the next key's first term may have replaced one of them: overwritten keeps that
++  // one. line_extra keeps v3 of a four-term record until its second pair.
++  logic [31:0] overwritten;
 +  logic [31:0] line_extra;
 +
 +  always_ff @(posedge clk) begin
 +    if (close) begin
-+      hold_a <= pair_a;
-+      hold_b <= pair_b;
++      overwritten <= value[token_input];
 +    end
 +    if (close & four) begin
 +      line_extra <= value[3];
@@ -134,7 +135,7 @@
    // Line. Even stages hold their record and data inverted: our flops have only an inverted output, so
    // a plain copy from stage to stage would need an inverter on every bit.
    localparam int RECORD = 28;
-@@ -121,8 +146,9 @@
+@@ -121,8 +145,9 @@
    logic              has_triple_at [1:LINE];
    logic              group_end_at [1:LINE];
    logic [1:0]        terms_at [1:LINE];
@@ -145,7 +146,7 @@
  
    for (genvar k = 1; k <= LINE; k++) begin : g_stage
      if (k % 2 == 0) begin : g_inverted
-@@ -151,15 +177,13 @@
+@@ -151,15 +176,13 @@
      end
    end
  
@@ -163,7 +164,7 @@
          line_data[k] <= (k % 2 == 0) ? ~adder_sum : adder_sum;
        end else begin
          line_data[k] <= ~line_data[k-1];
-@@ -167,83 +191,259 @@
+@@ -167,83 +190,270 @@
      end
    end
  
@@ -214,7 +215,7 @@
 +  end
 +
 +  // Adds that may take the next cycle, from the state that this cycle leaves. Each has a last cycle:
-+  // a first pair the cycle after its close (from hold_a and hold_b), a second pair two cycles after
++  // a first pair the cycle after its close (from the collector and overwritten), a second pair two cycles after
 +  // (v2 from the line, v3 from line_extra), a final add one cycle after its last pair sum leaves the
 +  // adder (from sum_delay) and at most six cycles after its close. The search in
 +  // model/fold_schedule.py shows that at most one add is ever at its last cycle.
@@ -348,6 +349,11 @@
 +  logic       final_stage_5;
 +  logic       final_stage_6;
 +
++  logic       held_a_overwritten;
++  logic       held_b_overwritten;
++
++  assign held_a_overwritten = ~in_end & (token_input == pair_a_input);
++  assign held_b_overwritten = ~in_end & (token_input == pair_b_input);
 +  assign next_left_pair = present_next[0] & present_next[1];
 +  assign next_right_pair = present_next[2] & present_next[3];
 +  assign final_from_delay = final_wait_next;
@@ -367,8 +373,14 @@
 +      b_select_next[2] = ~next_left_pair & (next_right_pair | ~present_next[2]);
 +    end
 +    if (pick_held) begin
-+      a_select_next[3] = 1'b1;
-+      b_select_next[3] = 1'b1;
++      a_select_next[0] = ~held_a_overwritten & (pair_a_input == 2'd0);
++      a_select_next[1] = ~held_a_overwritten & (pair_a_input == 2'd1);
++      a_select_next[2] = ~held_a_overwritten & (pair_a_input == 2'd2);
++      a_select_next[3] = held_a_overwritten;
++      b_select_next[0] = ~held_b_overwritten & (pair_b_input == 2'd1);
++      b_select_next[1] = ~held_b_overwritten & (pair_b_input == 2'd2);
++      b_select_next[2] = ~held_b_overwritten & (pair_b_input == 2'd3);
++      b_select_next[3] = held_b_overwritten;
 +    end
 +    if (pick_second) begin
 +      a_select_next[4] = 1'b1;
@@ -461,7 +473,7 @@
 +  assign adder_a = ({32{a_select[0]}} & value[0])
 +                 | ({32{a_select[1]}} & value[1])
 +                 | ({32{a_select[2]}} & value[2])
-+                 | ({32{a_select[3]}} & hold_a)
++                 | ({32{a_select[3]}} & overwritten)
 +                 | ({32{a_select[4]}} & data_at[1])
 +                 | ({32{a_select[5]}} & data_at[2])
 +                 | ({32{a_select[6]}} & adder_sum)
@@ -472,7 +484,7 @@
 +  assign adder_b = ({32{b_select[0]}} & value[1])
 +                 | ({32{b_select[1]}} & value[2])
 +                 | ({32{b_select[2]}} & value[3])
-+                 | ({32{b_select[3]}} & hold_b)
++                 | ({32{b_select[3]}} & overwritten)
 +                 | ({32{b_select[4]}} & line_extra)
 +                 | ({32{b_select[5]}} & data_at[4])
 +                 | ({32{b_select[6]}} & data_at[5])
@@ -482,7 +494,7 @@
  
    spg_fp32_adder u_adder (
      .clk (clk),
-@@ -253,9 +453,12 @@
+@@ -253,9 +463,12 @@
    );
  
    // Output
