@@ -91,12 +91,17 @@ set_max_delay [expr {2 * $core_period}] -ignore_clock_latency -from [get_ports c
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n] -to [get_ports {op_tready res_tvalid}]
 # core_rst_n has no clock, so it has no hold or removal requirement.
 set_false_path -hold -from [get_ports core_rst_n]
-# fabric_rst_n asserts at any time and is released through its synchronizer, so it has no clock.
-# As for core_rst_n, the synchronous resets get two fabric periods.
+# fabric_rst_n may be asserted and released at any time against fabric_clk, so it has no clock. Past
+# the synchronizer's bypass, which test_mode = 0 blocks, it reaches only the asynchronous clears of
+# the synchronizer's two flops and of the AHB-Lite transfer flag, and the irq gate. This bound keeps
+# those paths finite and does not time the release against an edge.
 set_max_delay [expr {2 * $fabric_period}] -ignore_clock_latency -from [get_ports fabric_rst_n]
 # irq must fall within the cycle in which fabric_rst_n falls.
 set_max_delay $fabric_period -ignore_clock_latency -from [get_ports fabric_rst_n] -to [get_ports irq]
-# fabric_rst_n has no clock, so it has no hold or removal requirement.
+# The release has no edge to be held against, so removal is not checked. A first flop that it leaves
+# metastable has a cycle to resolve, and the flag is masked while ahb_hreadyout stays low, provided
+# that the two see the release within one fabric period, less the recovery and removal windows, of
+# each other. func_fixed.sdc bounds that for the fixed tile.
 set_false_path -hold -from [get_ports fabric_rst_n]
 
 # Clock domain crossings

@@ -70,14 +70,14 @@ from = ["u_sequencer.result_triples", "u_sequencer.pass_triples", "u_sequencer.p
 reason = "the job's counters and error code are held while done_req is up, and loaded when the synchronized request is seen"
 
 # The AHB-Lite address phase must be captured at the first edge after the fabric reset ends, so the
-# transfer flag is cleared by the port itself. AHB-Lite releases HRESETn on a rising edge of HCLK, so
-# the release is synchronous to fabric_clk and is timed as a recovery check against the port.
+# transfer flag is cleared by the port itself. The release is not timed against fabric_clk, and a flag
+# that it leaves metastable is masked instead.
 [[crossing]]
 scheme = "other"
 from = ["fabric_rst_n"]
 to = ["u_regs.u_front.transfer_valid"]
 modes = ["func"]
-reason = "AHB-Lite releases the reset synchronously to its clock; the flop's recovery and removal are timed"
+reason = "fabric_rst_n may be released at any time against fabric_clk. The flag can then go metastable only at an edge that samples an address phase to the block, and ahb_hreadyout stays low until the synchronized release one or two edges later, so the flag has resolved before any register or the bus uses it, and only whether that transfer takes effect is decided. This needs the flag and the synchronizer's first flop to see the release within one fabric period, less the recovery and removal windows, of each other. The fixed tile bounds the port to both at 625 ps, while the four earlier tiles' layouts rest on their routed port delays, which no constraint holds to that"
 
 [[crossing]]
 scheme = "reset"
