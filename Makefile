@@ -6,17 +6,18 @@ DESIGN := scutum_spgemm
 # derivative (build/compact/), synthesized at 625 ps and laid out afresh in a smaller outline with flow
 # scripts and a sign-off configuration of its own. LAYOUT=compact, or make compact-TARGET, builds it.
 # LAYOUT=compact600, or make compact600-TARGET, is the compact's layout with the ECO rounds of the
-# 600 ps speed grade on it (flow/eco.mk).
+# 600 ps speed grade on it (flow/eco.mk). The fixed tile is laid out the same way from its patched RTL:
+# LAYOUT=compact_fix1 is the compact's synthesis and flow in build/compact_fix1/, and
+# LAYOUT=compact600_fix1, or make fix1-TARGET, adds the speed grade's rounds in build/compact600_fix1/.
 LAYOUT ?= base
+FIX_LAYOUTS := compact_fix1 compact600_fix1
 ifneq ($(filter compact compact600,$(LAYOUT)),)
 LAYOUT_NAME := $(DESIGN)_compact
 BUILD := build/compact
 CORE_PERIOD := 625
-else ifeq ($(LAYOUT),compact600_fix1)
-# The fixed tile: the patched RTL synthesized with the compact's settings into a folder of its own, and
-# the patch stage on the speed grade's routed database (flow/eco.mk)
+else ifneq ($(filter $(FIX_LAYOUTS),$(LAYOUT)),)
 LAYOUT_NAME := $(DESIGN)_compact
-BUILD := build/compact600_fix1
+BUILD := build/compact_fix1
 CORE_PERIOD := 625
 else
 LAYOUT_NAME := $(DESIGN)
@@ -69,38 +70,52 @@ RTL := $(FROZEN_RTL)
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
 
-# Reset-window fix: copies of the RTL and testbench with the patches of eco/fix1 applied, so that rtl/
-# and tb/ stay as every released tile was built from them
+# Fixed tile: copies of the RTL and testbench with the patches of eco/fix1 applied in the order listed,
+# so that rtl/ and tb/ stay as every released tile was built from them
+FIX_RTL_PATCHES := eco/fix1/rtl.patch eco/fix1/fold.patch
+FIX_TB_PATCHES := eco/fix1/tb.patch eco/fix1/tb_fold.patch
 FIX_BUILD := build/compact600_fix1
 FIX_SRC := $(FIX_BUILD)/src
 FIX_RTL := $(addprefix $(FIX_SRC)/,$(FROZEN_RTL))
 FIX_TB := $(addprefix $(FIX_SRC)/,$(sort $(wildcard tb/*.sv)))
 
-# A patch that changes no file, or that does not apply exactly, fails
-define apply_patch
+# $(1): sources, $(2): patches. A listed patch that is missing stops every build that needs the copies.
+# The list itself is stamped, since a missing file leaves no line in the sums.
+define patch_stamp
+@test -n "$(strip $(2))" || { echo "no patches listed for $@"; exit 1; }
+@for patch in $(2); do test -f $$patch || { echo "$$patch is missing"; exit 1; }; done
+$(call stamp,$(1) $(2),patches=$(strip $(2)))
+endef
+
+# $(1): folder, $(2): sources, $(3): patches. A patch that changes no file, or that does not apply
+# exactly, fails and leaves no copies behind.
+define apply_patches
 rm -rf $(FIX_SRC)/$(1)
 mkdir -p $(FIX_SRC)/$(1)
 cp $(2) $(FIX_SRC)/$(1)/
-grep -q '^+++ ' $(3) || { echo "$(3) changes no file"; exit 1; }
-patch -d $(FIX_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $(3)
+for patch in $(3); do \
+	grep -q '^+++ ' $$patch || { echo "$$patch changes no file"; rm -rf $(FIX_SRC)/$(1); exit 1; }; \
+	patch -d $(FIX_SRC) -p1 --forward --no-backup-if-mismatch --reject-file=- < $$patch \
+		|| { echo "$$patch does not apply"; rm -rf $(FIX_SRC)/$(1); exit 1; }; \
+done
 endef
 
 .PHONY: fix1-sources
 fix1-sources: $(FIX_RTL) $(FIX_TB)
 
 $(FIX_SRC)/rtl.sha: FORCE
-	$(call stamp,$(FROZEN_RTL) eco/fix1/rtl.patch)
+	$(call patch_stamp,$(FROZEN_RTL),$(FIX_RTL_PATCHES))
 
 $(FIX_RTL) &: $(FIX_SRC)/rtl.sha
-	$(call apply_patch,rtl,$(FROZEN_RTL),eco/fix1/rtl.patch)
+	$(call apply_patches,rtl,$(FROZEN_RTL),$(FIX_RTL_PATCHES))
 
 $(FIX_SRC)/tb.sha: FORCE
-	$(call stamp,$(wildcard tb/*.sv) eco/fix1/tb.patch)
+	$(call patch_stamp,$(wildcard tb/*.sv),$(FIX_TB_PATCHES))
 
 $(FIX_TB) &: $(FIX_SRC)/tb.sha
-	$(call apply_patch,tb,$(wildcard tb/*.sv),eco/fix1/tb.patch)
+	$(call apply_patches,tb,$(wildcard tb/*.sv),$(FIX_TB_PATCHES))
 
-ifeq ($(LAYOUT),compact600_fix1)
+ifneq ($(filter $(FIX_LAYOUTS),$(LAYOUT)),)
 RTL := $(FIX_RTL)
 endif
 
@@ -145,7 +160,7 @@ FORCE:
 SCAN_DIR := $(BUILD)/scan
 FIX_BENCH_FILES := $(addprefix $(FIX_SRC)/,tb/spg_ahb_master.sv tb/spg_operand_source.sv tb/spg_result_sink.sv \
 	tb/scutum_spgemm_tb.sv)
-ifeq ($(LAYOUT),compact600_fix1)
+ifneq ($(filter $(FIX_LAYOUTS),$(LAYOUT)),)
 # The fixed tile's simulations take the patched copies, in a folder of their own
 BENCH_RTL := $(FIX_RTL)
 override BENCH_FILES := $(FIX_BENCH_FILES)
@@ -157,7 +172,7 @@ include tb/tb.mk
 include flow/eco.mk
 
 # Checks of every landing (the README's test command)
-SIGNOFF_CONFIG := signoff/$(LAYOUT_NAME).toml
+SIGNOFF_CONFIG := signoff/$(if $(filter $(FIX_LAYOUTS),$(LAYOUT)),$(DESIGN)_compact600_fix1,$(LAYOUT_NAME)).toml
 SIGNOFF_JOBS ?= 8
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
@@ -166,7 +181,7 @@ SIGNOFF_FLAGS ?=
 check: check-model check-function xprop place check-floorplan check-floorplan-fails eq early check-route \
 	check-route-fails check-vt check-vt-fails check-scan check-scan-fails check-views-fails check-frozen-fails \
 	compact-check-floorplan-fails check-released-fails check-abstract-fails check-fix1-function check-window-fails \
-	check-fix1-start check-fix1-start-fails
+	check-fix1-start check-fix1-start-fails check-fold-unit check-fold-unit-fails
 
 # The model's tests need pytest and NumPy; they are installed here when missing, so that make signoff
 # from a clean checkout runs them on a machine that lacks them
@@ -251,7 +266,7 @@ check-fix1-start-fails: $(FIX_RTL) $(START_MEMORIES)
 
 # The same test on the fixed tile's routed netlist, with the scan shift run's cell models and the
 # bench's memory copies
-START_NETLIST ?= $(FIX_BUILD)/patch/5_route.v
+START_NETLIST ?= $(FIX_BUILD)/eco2/5_route.v
 START_NETLIST_MODELS := $(filter-out $(KIT_VERILOG)/fakeram%,$(SCAN_MODELS)) $(START_MEMORIES)
 
 .PHONY: check-fix1-start-netlist
@@ -268,6 +283,50 @@ check-fix1-start-netlist: $(START_NETLIST_MODELS)
 	@test "$$(cat $(START_DIR)/netlist/status)" = 0 && [ "$$(tail -1 $(START_DIR)/netlist/sim.log)" = "BENCH PASS" ] \
 		|| { echo 'check-fix1-start-netlist: FAIL'; exit 1; }
 	@echo 'check-fix1-start-netlist: the routed netlist accepted the START in both modes'
+
+# The fold unit alone on random groups of keys with one to four terms, at one token a cycle with bubbles,
+# runs of end marks, and a clear and a reset in mid-group. Every record is compared with the model's FP32
+# sums in the documented order, and in_ready must stay high in every cycle. It must pass on the fixed
+# tile's unit, and must fail on the frozen one, whose fixed adder slots drop in_ready on keys of three and
+# four terms.
+FOLD_UNIT_DIR := $(FIX_BUILD)/fold_unit
+FOLD_UNIT_SEEDS := 1 2 3 4
+FOLD_UNIT_TOKENS := 60000
+FOLD_UNIT_VECTORS := $(FOLD_UNIT_DIR)/vectors/stimulus.hex $(FOLD_UNIT_DIR)/vectors/records.hex
+FOLD_UNIT_FILES := spg_fold_unit.sv spg_fp32_adder.sv
+FOLD_UNIT_FAILURE := 'BENCH FAIL: .*in_ready is 0'
+
+$(FOLD_UNIT_DIR)/vectors.sha: FORCE
+	$(call stamp,eco/fix1/fold_unit_vectors.py model/fp.py,seeds=$(FOLD_UNIT_SEEDS) tokens=$(FOLD_UNIT_TOKENS))
+
+$(FOLD_UNIT_VECTORS) &: $(FOLD_UNIT_DIR)/vectors.sha
+	python3 eco/fix1/fold_unit_vectors.py --seeds $(FOLD_UNIT_SEEDS) --tokens $(FOLD_UNIT_TOKENS) \
+		--out $(FOLD_UNIT_DIR)/vectors
+
+# $(1): folder of the unit's RTL, $(2): folder of the log and the exit status
+define fold_unit_run
+@mkdir -p $(2)
+@start=$$(date +%s%N); \
+$(SIM_FOUR_STATE) fold_unit_tb $(addprefix $(1)/,$(FOLD_UNIT_FILES)) eco/fix1/fold_unit_tb.sv \
+	+vectors=$(FOLD_UNIT_DIR)/vectors > $(2)/sim.log 2>&1; \
+echo $$? > $(2)/status; \
+grep -m 3 '^BENCH FAIL' $(2)/sim.log; grep -E '^fold unit:|^BENCH PASS' $(2)/sim.log; \
+echo "fold unit: simulator exit $$(cat $(2)/status), $$((($$(date +%s%N) - start) / 1000000)) ms, log in $(2)/sim.log"
+endef
+
+.PHONY: check-fold-unit check-fold-unit-fails
+check-fold-unit: $(FIX_RTL) $(FOLD_UNIT_VECTORS)
+	$(call fold_unit_run,$(FIX_SRC)/rtl,$(FOLD_UNIT_DIR)/fixed)
+	@test "$$(cat $(FOLD_UNIT_DIR)/fixed/status)" = 0 && [ "$$(tail -1 $(FOLD_UNIT_DIR)/fixed/sim.log)" = "BENCH PASS" ] \
+		|| { echo 'check-fold-unit: FAIL'; exit 1; }
+	@echo "check-fold-unit: every record of the fixed tile's fold unit matched, and in_ready stayed high"
+
+check-fold-unit-fails: $(FOLD_UNIT_VECTORS)
+	$(call fold_unit_run,rtl,$(FOLD_UNIT_DIR)/frozen)
+	@if [ "$$(cat $(FOLD_UNIT_DIR)/frozen/status)" = 0 ] || ! grep -qE $(FOLD_UNIT_FAILURE) $(FOLD_UNIT_DIR)/frozen/sim.log; then \
+		echo "check-fold-unit-fails: simulator exit $$(cat $(FOLD_UNIT_DIR)/frozen/status), in_ready never seen low"; \
+		exit 1; fi
+	@echo 'check-fold-unit-fails: the frozen fold unit dropped in_ready, so the test failed on it, as it must'
 
 # Sign-off of both revisions, the base and then the ECO revision: every stage to GDS and the views,
 # the sign-off command, then the project's own checks. Each of them runs even when one before it fails;
@@ -361,9 +420,11 @@ signoff-compact:
 signoff-compact600:
 	$(MAKE) --no-print-directory LAYOUT=compact600 BENCH_DIR=build/compact600/bench signoff-eco
 
-# The fixed tile: the speed grade's last round and views, the patch stage on it, its GDS and views,
-# sign-off of the fixed tile's configuration, and its own checks
+# The fixed tile: the patched copies, the speed grade's last round and views, which its frozen check and
+# abstract are compared with, the fixed tile's layout and rounds, their GDS and views, sign-off of the
+# fixed tile's configuration, and its own checks
 signoff-fix1:
+	$(MAKE) --no-print-directory fix1-sources
 	$(MAKE) --no-print-directory LAYOUT=compact600 eco eco-views
 	$(MAKE) --no-print-directory LAYOUT=compact600_fix1 signoff-eco
 
@@ -393,7 +454,7 @@ check-released-fails:
 	if [ $$status = 0 ]; then echo "check-released passed a layout that differs from its sum"; exit 1; fi; \
 	echo "check-released failed the changed layout, as it must"
 
-# Release 1.3: the compact, the speed grade's rounds and the fixed tile built, the fixed tile signed off,
+# The release: the compact, the speed grade's rounds and the fixed tile built, the fixed tile signed off,
 # and beside it the base and ECO round 1 rebuilt; then the four released layouts are compared with
 # release 1.2's. Their sign-offs are those of runs 23 and 27, since their inputs are unchanged. One
 # sign-off runs, so the fixed tile's own checks run beside it rather than after it.
@@ -406,7 +467,7 @@ release: $(MACRO_LIBS)
 	{ $(MAKE) --no-print-directory LAYOUT=base build/eco1/5_route.def > $(RELEASE_LOG).layouts.log 2>&1; \
 		echo $$? > $(RELEASE_LOG).layouts.status; } & \
 	$(MAKE) --no-print-directory LAYOUT=compact600 eco eco-gds eco-views || failed=" compact600-layout"; \
-	$(MAKE) --no-print-directory LAYOUT=compact600_fix1 eco eco-gds eco-views || failed="$$failed fix1-layout"; \
+	$(MAKE) --no-print-directory LAYOUT=compact600_fix1 fix1-sources eco eco-gds eco-views || failed="$$failed fix1-layout"; \
 	wait; \
 	tail -3 $(RELEASE_LOG).layouts.log; \
 	[ "$$(cat $(RELEASE_LOG).layouts.status)" = 0 ] || failed="$$failed released-layouts"; \
@@ -439,10 +500,12 @@ compact-%:
 compact600-%:
 	$(MAKE) --no-print-directory LAYOUT=compact600 $*
 
-# The fixed tile: make fix1-TARGET builds the speed grade's last round and views, then runs TARGET with
-# the patched RTL and the patch stage on that round
+# The fixed tile: make compact_fix1-TARGET runs TARGET on its layout by the compact's flow, and make
+# fix1-TARGET with the speed grade's rounds on that layout
+compact_fix1-%:
+	$(MAKE) --no-print-directory LAYOUT=compact_fix1 $*
+
 fix1-%:
-	$(MAKE) --no-print-directory LAYOUT=compact600 eco eco-views
 	$(MAKE) --no-print-directory LAYOUT=compact600_fix1 $*
 
 # Small pictures of the placed and the routed layout for the README

@@ -1,17 +1,15 @@
 # Timing ECO on a routed database: each round is a stage on the database of the one before, and round 1
 # starts from the routed layout of the build (PNR_DIR). The base's rounds at 625 ps build into build/eco1;
 # the speed grade's rounds at 600 ps start from the compact's layout and build into build/compact600/,
-# with their settings and each round's fixes in a folder of their own. Both run the one ECO stage below.
+# with their settings and each round's fixes in a folder of their own, and the fixed tile's take the
+# same rounds from its own layout into build/compact600_fix1/. All run the one ECO stage below.
 # The new period goes to the ECO's commands only, never to make's CORE_PERIOD, which would synthesize
 # the layout again at that period.
 
-ifeq ($(LAYOUT),compact600)
-ECO_NAME := $(DESIGN)_compact600
-ECO_BUILD := build/compact600
+ifneq ($(filter compact600 compact600_fix1,$(LAYOUT)),)
+ECO_NAME := $(DESIGN)_$(LAYOUT)
+ECO_BUILD := build/$(LAYOUT)
 include flow/$(ECO_NAME)/rounds.mk
-else ifeq ($(LAYOUT),compact600_fix1)
-ECO_NAME := $(DESIGN)_compact600_fix1
-include flow/$(ECO_NAME)/patch.mk
 else
 ECO_NAME := $(DESIGN)_eco
 ECO_BUILD := build
@@ -41,7 +39,7 @@ eco: $(ECO_DIR)/5_route.def $(ECO_DIR)/timing/failing.tsv
 # of the repair, and ECO_HOLD_OPTIONS_N).
 define eco_round
 $(ECO_BUILD)/eco$(1)/route.sha: FORCE $(call eco_from,$(1))/5_route.odb
-	$$(call stamp,$(call eco_from,$(1))/route.sha $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_LIB) $(ECO_SCRIPTS) $(FAST_LIBS) $(ECO_FIXES_$(1)),$(PNR) \
+	$$(call stamp,$(call eco_from,$(1))/route.sha $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_LIB) $(ECO_SCRIPTS) $(FAST_LIBS) $(ECO_FIXES_$(1)) $(ECO_FIX_SOURCES_$(1)),$(PNR) \
 		period=$(ECO_PERIOD) setup=$(ECO_SETUP_MARGIN_$(1)) hold=$(ECO_HOLD_MARGIN_$(1)) hold_options=$(ECO_HOLD_OPTIONS_$(1)))
 
 $(ECO_BUILD)/eco$(1)/5_route.def $(ECO_BUILD)/eco$(1)/5_route.odb $(ECO_BUILD)/eco$(1)/5_route.v &: $(ECO_BUILD)/eco$(1)/route.sha

@@ -13,6 +13,12 @@ CTS_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl cts.tcl)
 GROUTE_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl routing_layers.tcl groute.tcl)
 ROUTE_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl route.tcl)
 PNR_ENV = PNR_BUILD=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC)
+# The fixed tile takes the compact's slot, so its pins are put where the compact's floorplan has them
+ifneq ($(filter $(FIX_LAYOUTS),$(LAYOUT)),)
+SLOT_PINS := build/compact/pnr/2_floorplan.def
+FLOORPLAN_SCRIPTS += $(FLOW_DESIGN)/slot_pins.tcl $(SLOT_PINS)
+PNR_ENV += PINS_FROM=$(SLOT_PINS)
+endif
 LAYOUT_VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 LAYOUT_WINDOW := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash
 
@@ -33,9 +39,16 @@ floorplan: $(PNR_DIR)/2_floorplan.odb
 $(PNR_DIR)/floorplan.sha: FORCE $(PNR_NETLIST) $(MACRO_LIBS)
 	$(call stamp,$(PNR_NETLIST) $(FUNC_SDC) $(MACRO_LIBS) $(FLOW_LIB) $(FLOORPLAN_SCRIPTS),$(PNR))
 
+ifdef SLOT_PINS
+$(PNR_DIR)/floorplan.sha: $(SLOT_PINS)
+
+$(SLOT_PINS): FORCE
+	$(MAKE) --no-print-directory LAYOUT=compact $@
+endif
+
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/floorplan.sha
 	$(call pnr_stage,$(FLOW_DESIGN)/floorplan.tcl,floorplan)
-	grep -E '^(Floorplan|Scan):' $(PNR_DIR)/floorplan.log
+	grep -E '^(Floorplan|Scan|Pins):' $(PNR_DIR)/floorplan.log
 
 # Placement, with timing repair in both modes and a report of the worst paths
 place: $(PNR_DIR)/3_place.def $(PNR_DIR)/3_place.png
@@ -164,7 +177,7 @@ $(PNR_DIR)/3_place.png: $(PNR_DIR)/3_place.def $(FLOW_DESIGN)/picture.tcl
 
 # Sign-off's early checks of constraints and taps on the placed layout
 early: $(PNR_DIR)/3_place.def
-	signoff run signoff/$(LAYOUT_NAME).toml --early $(PNR_DIR)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def
 
 # Floorplan and scan targets on the placed layout; the second target must see the check fail on a
 # layout that breaks them

@@ -1,5 +1,5 @@
-# Scutum-SPGEMM, fixed tile: the speed grade's routed database after the reset-window fix, core clock at
-# 600 ps
+# Scutum-SPGEMM, fixed tile: the patched RTL laid out by the compact's flow, with the speed grade's
+# rounds at 600 ps on it
 
 include = [
   "signoff/scutum_spgemm_compact600_fix1.limits.toml",
@@ -9,14 +9,18 @@ include = [
 # The patched copies of the RTL and the testbench, which make writes from eco/fix1
 design = "eco/fix1/design.json"
 
+# The last round; -D round=N judges another
+[vars]
+round = "2"
+
 [files]
-synth = "build/compact600_fix1/syn/scutum_spgemm.v"
-def = "build/compact600_fix1/patch/5_route.def"
-gds = "build/compact600_fix1/patch/6_final.gds"
+synth = "build/compact_fix1/syn/scutum_spgemm.v"
+def = "build/compact600_fix1/eco$round/5_route.def"
+gds = "build/compact600_fix1/eco$round/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/func.sdc", "constraints/func_fixed.sdc"]
 vars = { CORE_PERIOD = "600" }
 
 [[mode]]
@@ -27,26 +31,20 @@ sdc = ["constraints/shift.sdc"]
 [power]
 workload = "test=workload +period_ns=0.600"
 
-# Frozen since the speed grade's routed layout (round 2), so that the fixed tile takes its slot. The
-# logic is not kept, since the function changes: the changed registers are named in the run record and
-# the equivalence checks prove the rest. The start is the DEF, since the database has a newer schema
-# than sign-off's reader.
+# The fixed tile takes the speed grade's slot, so its ports, pins, outline and top supply layers are
+# held to the speed grade's routed layout (round 2). The clock tree and the logic are new, since the
+# layout is. The start is the DEF, since the database has a newer schema than sign-off's reader.
 [frozen]
 start = "build/compact600/eco2/5_route.def"
-keep = ["ports", "clock_tree", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline"]
 layers = ["M8", "M9"]
-reason = "functional ECO on the routed speed grade: macros, pins, power grid, clock tree and outline stay as signed off"
+reason = "new layout of the patched RTL in the speed grade's slot: ports, pins, pin order, outline and the M8 and M9 grid stay as signed off, while the clock tree and logic are new"
 
-# The fixed tile's own targets: the period, and cells added, removed or moved at most 1% of the speed
-# grade's 101,066 placed cells
+# The fixed tile's own target is the period. It has no goal on changed cells, since it is a new layout
+# and not a change to the speed grade's database.
 [[goal]]
 figure = "period_core_clk_ns"
 max = 0.600
-
-[[goal]]
-figure = "eco_changed_cells"
-value = "cells_added + cells_removed + cells_moved"
-max = 1010
 
 # A die balances its tree to the compact's insertion delay, so the mean arrivals of both clocks stay
 # within 2 ps of the compact's (run 21: core_clk 332.6, 249.8 and 204.2 ps,

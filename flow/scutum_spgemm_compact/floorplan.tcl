@@ -65,6 +65,9 @@ puts "Scan: [swap_scan_flops $scan_flops $scan_cell $scan_enable] flops swapped 
 puts "Scan: [gate_test_enables $scan_enable] clock gates' test enables moved onto $scan_enable"
 
 source [file join [file dirname [info script]] pins.tcl]
+if {[info exists ::env(PINS_FROM)] && $::env(PINS_FROM) ne ""} {
+  source [file join [file dirname [info script]] slot_pins.tcl]
+}
 source [file join [file dirname [info script]] pdn.tcl]
 
 write_db $build_dir/2_floorplan.odb
