@@ -39,8 +39,7 @@ endef
 EQUIV_BUDGET_S := 3600
 EQUIV_THREADS := 8
 EQUIV_INPUTS = tools/eqcheck.yaml tools/tools.mk
-# The inner stages of the synthesis run that the netlist comes from guide the proof. The fixed tile's
-# routed netlist comes from the compact's synthesis, so its proof takes the compact's stages.
+# The inner stages of the synthesis run that the netlist comes from guide the proof
 EQ_STAGES ?= $(SYNTH_DIR)/stages
 
 define EQUIV_RUN
