@@ -43,7 +43,7 @@ ifdef SLOT_PINS
 $(PNR_DIR)/floorplan.sha: $(SLOT_PINS)
 
 $(SLOT_PINS): FORCE
-	$(MAKE) --no-print-directory LAYOUT=compact $@
+	$(MAKE) --no-print-directory LAYOUT=compact $(@:.def=.odb)
 endif
 
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/floorplan.sha
