@@ -13,10 +13,12 @@ CTS_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl cts.tcl)
 GROUTE_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl routing_layers.tcl groute.tcl)
 ROUTE_SCRIPTS := $(addprefix $(FLOW_DESIGN)/,setup.tcl route.tcl)
 PNR_ENV = PNR_BUILD=$(PNR_DIR) NETLIST=$(PNR_NETLIST) SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC)
-# The fixed tile takes the compact's slot, so its pins are put where the compact's floorplan has them
+# The fixed tile takes the compact's slot, so its pins are put where the compact's placed layout has
+# them, scan ports included, which placement moves under their chains' ends
 ifneq ($(filter $(FIX_LAYOUTS),$(LAYOUT)),)
-SLOT_PINS := build/compact/pnr/2_floorplan.def
+SLOT_PINS := build/compact/pnr/3_place.def
 FLOORPLAN_SCRIPTS += $(FLOW_DESIGN)/slot_pins.tcl $(SLOT_PINS)
+PLACE_SCRIPTS += $(FLOW_DESIGN)/slot_pins.tcl $(SLOT_PINS)
 PNR_ENV += PINS_FROM=$(SLOT_PINS)
 endif
 LAYOUT_VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
@@ -43,7 +45,7 @@ ifdef SLOT_PINS
 $(PNR_DIR)/floorplan.sha: $(SLOT_PINS)
 
 $(SLOT_PINS): FORCE
-	$(MAKE) --no-print-directory LAYOUT=compact $(@:.def=.odb)
+	$(MAKE) --no-print-directory LAYOUT=compact $@
 endif
 
 $(PNR_DIR)/2_floorplan.odb: $(PNR_DIR)/floorplan.sha

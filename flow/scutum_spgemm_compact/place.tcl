@@ -64,6 +64,9 @@ foreach {clock chains} $scan_chains {
     puts "Scan chain $chain: $clock, [llength $order] flops"
   }
 }
+if {[info exists ::env(PINS_FROM)] && $::env(PINS_FROM) ne ""} {
+  source [file join [file dirname [info script]] slot_pins.tcl]
+}
 
 # Core reset synchronizer at the head of the spine between the operand banks and the engines: the
 # raw reset comes up the spine from its pin, and from there the synchronized reset has the shortest

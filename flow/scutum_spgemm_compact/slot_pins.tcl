@@ -1,6 +1,7 @@
-# Pins of a layout that takes an earlier layout's slot: every signal pin is put where the floorplan of
-# that layout (PINS_FROM, a DEF) has it, in the same layer and shape. place_pins orders pins by the
-# netlist's connections, so a new netlist would otherwise move them.
+# Pins of a layout that takes an earlier layout's slot: every signal pin is put where that layout
+# (PINS_FROM, a DEF) has it, in the same layer and shape. place_pins orders pins by the netlist's
+# connections, and placement moves each scan port under its chain's end, so a new netlist would
+# otherwise move them. The floorplan and placement both run it.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
