@@ -8,7 +8,8 @@ from a later reading of the plan and the requirements. The plan's compact deriva
 same way before its layout began (R20 to R25). The first form of the plan's speed grade at 600 ps,
 which laid the frozen RTL out afresh in the compact's slot, was reviewed the same way with the released
 layouts' measured figures (R26 to R30). R27 and R29 led to its present form, a timing ECO on the
-compact's routed database. The reset-window fix has a table of its own below (R31 to R35).
+compact's routed database. The reset-window fix has a table of its own below (R31 to R35), and so has
+the fold unit's schedule (R36 to R40).
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +255,7 @@ Reset-window fix
 R31 is the defect that the fix removes. It was found by reading the RTL against the interface
 document, and every released tile carries it. The first form of the fix put the fixed RTL into rtl/,
 tested each reset alone and kept two candidate fixes. It was reviewed in the same way, and R32 to R35
-led to its present form, a functional ECO on the speed grade's routed database with its RTL and test
-changes as patches.
+led to its present form, with its RTL and test changes as patches that make applies to copies.
 
 .. list-table::
    :header-rows: 1
@@ -315,3 +315,61 @@ changes as patches.
      - serious
      - Only the reset-less synchronizer is kept.
      - the locked test_mode run on the fixed tile
+
+Fold unit schedule
+------------------
+
+R36 is the defect that the change removes, and every released tile carries it. The change was
+reviewed in the same way before its layout, and R37 to R40 are what that review and the first
+synthesis found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 8 30 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R36
+     - A pass over keys that each have four terms in one group, one term a cycle. The released fold unit
+       gives a four-term record the adder slots c, c + 1 and c + 5 after its close c, and the next such
+       key closes at c + 4 and needs c + 4 and c + 5, so the tree waits two cycles on every key. A
+       three-term record's slot c + 4 meets the first pair of a key that closes four cycles later.
+     - serious
+     - Each addition has a window after the close and the adder takes the one with the least slack:
+       first pair at c or c + 1, second pair at c + 1 or c + 2, final add as its pair sum leaves the
+       adder or a cycle later, and by c + 6, with a line of ten stages. The tree never waits.
+     - the search of every input sequence (make check-model); the fold unit's own test and its failing
+       case on the released unit (make check-fold-unit, check-fold-unit-fails); the patched testbench's
+       merge-rate jobs (run 33)
+   * - R37
+     - Fixed slots cannot work for any latency: for four-term keys a final slot at m + 4 after the later
+       pair m always equals a first or second pair slot of a key that closes m + 4 - a later, for each
+       pair slot a, and that gap is at least four. A window is needed on at least one addition.
+     - serious
+     - Windows on all three, each found necessary by the search: with any one window a cycle shorter,
+       or a line of nine stages, some input sequence misses.
+     - the search's failing cases (tests/model)
+   * - R38
+     - A first pair that waits a cycle after its close reads the collector, whose entry of the next
+       key's first input has been overwritten by then (a key of v0 and v2 closed by a key that starts
+       with v0).
+     - serious
+     - The term that the closing cycle overwrites is kept in a register (overwritten) and used in its
+       place.
+     - the fold unit's own test, whose random keys start with every input
+   * - R39
+     - The testbench's runs have few keys of three or four terms in one group. A copy of the changed unit
+       that never started a waiting final add passed all twelve runs of sign-off's bench.
+     - serious
+     - The fold unit's own test (random keys of one to four terms, bubbles, ends of group, clears and
+       special values, compared bit for bit) and the merge-rate jobs in the patched testbench.
+     - make check-fold-unit, which fails on that copy
+   * - R40
+     - The first form held both operands of a waiting first pair in two new registers. The compact core
+       was then 66.0% full, above the floorplan's ceiling of 66%, and the floorplan stopped.
+     - serious
+     - One register keeps only the overwritten term (R38), and the core is 65.9% full.
+     - the fixed tile's floorplan stage (run 34)

@@ -3,8 +3,8 @@ Integration notes
 
 Scutum-SPGEMM is hardened flat and placed 64 times on the die. These notes give what the die must
 provide around each copy, and what the hand-off views model, for both revisions of the block, for
-its compact derivative, for the compact's speed grade at 600 ps and for the fixed tile, which is the
-speed grade with the reset-window fix.
+its compact derivative, for the compact's speed grade at 600 ps and for the fixed tile, a new layout
+at 600 ps in the compact's slot of the RTL with the reset-window fix and the fold unit's schedule.
 
 Revisions
 ---------
@@ -37,7 +37,8 @@ tree and outline; the ECO revision differs only in cell sizes, threshold voltage
      - build/compact600/views (make compact600-eco-views)
    * - fixed tile
      - 600 ps (1.667 GHz), also timed at 625 and 652 ps
-     - build/compact600_fix1/patch, from make fix1-eco on the speed grade's routed database
+     - build/compact600_fix1/eco2, from make fix1-eco: the compact's flow on the patched RTL in
+       build/compact_fix1, then the speed grade's rounds
      - build/compact600_fix1/views (make fix1-eco-views)
 
 The ECO round added 483 cells (hold buffers) and resized 101, and moved one resized cell; every other
@@ -47,8 +48,8 @@ its grid, bumps or pin plan for the ECO revision; its timing at 625 ps uses the 
 The compact derivative is a different layout of the same RTL in a smaller outline, with its own pin
 plan, grid and clock tree, so a die laid out for the base needs a new floorplan for it. Its section
 below gives what differs. The speed grade is the compact after a timing ECO, and takes the compact's
-slot with no change at the die. The fixed tile is the speed grade after a functional ECO that removes
-the reset-window defect, and takes the same slot. It is the tile to use on a new die of any bin.
+slot with no change at the die. The fixed tile is a new layout of the RTL with the reset-window fix
+and the fold unit's schedule, in the same slot. It is the tile to use on a new die of any bin.
 
 Clocks and resets
 -----------------
@@ -115,9 +116,13 @@ views' sessions, are the same in both revisions:
      - 625.0 ps
 
 Release is synchronized inside the block, so the die needs no reset sequencing between the two
-domains. After core_rst_n rises, the fabric side shows STATUS.CORE_IN_RESET for a few cycles; software
-waits for it to clear before START. With test_mode = 1 both resets bypass their synchronizers, which
-only scan test uses.
+domains, and the release of fabric_rst_n may be asynchronous to fabric_clk. When it rises close to the
+fabric_clk edge that samples an address phase to the block, that transfer may or may not take effect.
+Either way it completes after the internal release, with OKAY, or with ERROR for a START that is
+refused, and a read that does not take effect returns zero. After core_rst_n rises, the fabric side
+shows STATUS.CORE_IN_RESET for a few cycles; software waits for it to clear before START. With
+test_mode = 1 both resets bypass their synchronizers, which scan test relies on, and
+jobs otherwise run as in functional mode.
 
 Ports
 -----
@@ -357,34 +362,34 @@ release 1.2 (run 27, commit ef1080f) gave the same.
 Fixed tile
 ----------
 
-The fixed tile is the speed grade's routed database with the reset-window fix (the interface
-document's erratum of the released tiles). The fabric's copy of the core's in-reset flag is taken by
-a synchronizer without reset, so a fabric reset that ends while the core is in reset no longer opens
-a window in which STATUS shows CORE_IN_RESET = 0 and a START is taken and then abandoned. The change
-is two inverters in place of two reset gates beside the register block, so the tile keeps the speed
-grade's slot: the same outline, pins and pin order, macros, power grid and supply pins, and clock
-tree. Its abstract equals the speed grade's in outline, all 1,005 pins and the supply pins (make
-fix1-check-abstract). A die laid out for the compact or the speed grade takes it with no change to its
-floorplan, bumps, feed points or pin plan, and its clock tree stays balanced to the compact's insertion
-delay: the mean arrivals at the registers are 332.6, 249.8 and 204.2 ps for core_clk and 189.1, 137.7
-and 108.8 ps for fabric_clk at SS, TT and FF, within 0.1 ps of the compact's.
+The fixed tile carries two changes to the RTL (the interface document's erratum of the released
+tiles). The fabric's copy of the core's in-reset flag is taken by a synchronizer without reset, so a
+fabric reset that ends while the core is in reset no longer opens a window in which STATUS shows
+CORE_IN_RESET = 0 and a START is taken and then abandoned. The fold unit's schedule keeps the merge
+tree at one triple a cycle whatever the keys' terms, so a pass takes at most its busiest engine's
+reads plus 25 cycles. The schedule adds about 150 registers to each engine, so the tile is a new
+layout, with its own cells and clock tree, in the compact's slot: the same outline, pins and pin order,
+macros, power grid and supply pins. A die laid out for the compact or the speed grade takes it with no
+change to its floorplan, bumps, feed points or pin plan.
 
-The fixed tile serves all three bins. It meets 600 ps in sign-off (setup +7.3 ps at SS, hold +7.6 ps
-at FF), and the flow's timer finds no failing endpoint at 625 or 652 ps, in both modes at SS and FF
-(+22.6 and +36.1 ps of setup at SS). Its port timing at 600 ps, the reset arcs of its timing models
-(185.7, 256.3 and 171.1 ps at SS for op_tready, res_tvalid and irq) and their bounds are the speed
-grade's. Power on the sign-off workload at 600 ps, at TT, is 196.5 mW (macros 120.6 mW, clock 32.4 mW,
-leakage 0.22 mW), an estimate on the same grounds as the base's, and the static drop on the worst rail
-is 1.23% (8.6 mV) with the compact's feed points. Figures are from run 29.
+The fixed tile's layout meets 600 ps in the flow's timer (setup +7.7 ps at SS, hold +7.5 ps at FF,
+no failing endpoint in either mode, run 34), and sign-off's slack check passed on it (run 35). It is
+not yet signed off. Its fabric_clk tree reaches the compact's mean arrival at SS, while its core_clk
+tree arrives about 23 ps later than the compact's: a die that balances its core_clk tree to the
+compact's insertion delay must take the fixed tile's own from its views (build/compact600_fix1/views)
+until this is closed. Its reset arcs, power and static drop are in its views and in sign-off's
+reports once the run completes; the speed grade's figures above do not apply to it.
 
-A die that carries one of the four released tiles has the defect when the fabric reset ends while the
+A die that carries one of the four tiles released before release 1.3 has the reset-window defect when the fabric reset ends while the
 core is in reset, or within its few in-reset cycles after core_rst_n rises, and software makes an
 access to STATUS or CONTROL within two fabric cycles after the block releases the fabric reset
 internally. A power-on that releases fabric_rst_n first is the usual case. Software on such a die
 waits at least four fabric_clk cycles (5 ns) after fabric_rst_n rises before its first access to STATUS
 or CONTROL. Where that wait cannot be arranged, a START that is followed at once by ABANDONED started
 no job, and software clears IRQ_STATUS.ABANDONED, waits for CORE_IN_RESET to clear and writes START
-again. A die with the fixed tile needs neither.
+again. A die with either fixed tile needs neither. The merge-rate fault of all five released tiles
+needs no action at the die or in software: results are the same, and passes with many keys of three
+or four terms in a group take longer.
 
 Software
 --------

@@ -4,9 +4,9 @@ Scutum-SPGEMM interface
 Scutum-SPGEMM computes one output tile of C = A x B per job. Software writes the band limits over
 AHB-Lite and starts a job, the operand source streams the job's k-steps on the operand port, and the
 engine returns the tile on the result port and raises its completion in the status register. This
-document gives everything that is visible at the ports and registers of the current tile, which
-carries the reset-window fix. The tiles released before it differ in one case, given in the section
-Erratum of the released tiles. The sizing parameter MERGE_ENGINES (E below) is 6 in the shipped block.
+document gives everything that is visible at the ports and registers of the current fixed tile, which
+carries the reset-window fix and the fold unit's schedule. The tiles released before it differ in the
+cases given in the section Erratum of the released tiles. The sizing parameter MERGE_ENGINES (E below) is 6 in the shipped block.
 
 Ports
 -----
@@ -67,7 +67,8 @@ Ports
    * - scan_en, test_mode
      - in
      - both
-     - Scan shift enable and test mode; both 0 in functional mode
+     - Scan shift enable and test mode, both 0 in functional mode. With test_mode = 1 and scan_en = 0
+       jobs run as in functional mode, except that the resets bypass their synchronizers (section Resets).
    * - scan_in[15:0], scan_out[15:0]
      - in, out
      - both
@@ -169,8 +170,8 @@ it becomes infinity.
 
 Products with the same key are summed with FP32 addition, rounded to nearest with ties to even. An
 operand with a zero exponent field is a zero of its sign, a result below 2^-126 in magnitude after
-rounding is flushed to a zero of its sign, and a result above the largest finite value becomes
-infinity. A NaN operand or the sum of opposite infinities gives 0x7FC00000. An exact zero sum of
+rounding is flushed to a zero of its sign, and a result above the largest finite value after rounding
+becomes infinity. A NaN operand or the sum of opposite infinities gives 0x7FC00000. An exact zero sum of
 nonzero operands is +0, and the sum of two zeros is -0 only when both are -0. A key with a single
 product keeps that product's bits.
 
@@ -218,10 +219,11 @@ in STATUS and completes the job as usual.
        (acc[b] + p[b] > 512)
 
 After an error, if the job's op_tlast beat has not yet been accepted, the engine accepts and discards
-beats up to and including it, so the operand source is never left holding a beat of the failed job,
-and the job completes only once that beat has been taken. If op_tlast has already been accepted,
-op_tready stays low until the next START, and the next job's stream is left untouched. When one job holds both a stream error (codes 1 to 3) and a capacity error,
-which of the two is reported is free.
+beats up to and including it, one a cycle, so the operand source is never left holding a beat of the
+failed job. The error beat may leave before the discarding ends, and the job completes only once the
+op_tlast beat has been taken. If op_tlast has already been accepted, op_tready stays low until the next
+START, and the next job's stream is left untouched. When one job holds both a stream error (codes 1 to
+3) and a capacity error, which of the two is reported is free.
 
 Registers
 ---------
@@ -274,7 +276,8 @@ responses have no wait state. Unmapped addresses read as 0 and ignore writes.
    * - 0x048
      - JOB_CYCLES
      - RO
-     - Core cycles from the start of the last job to its completion
+     - Core cycles of the last job, from the cycle in which the core took it (which can be later than
+       the START's OKAY) to its completion
    * - 0x04C
      - RESULT_TRIPLES
      - RO
@@ -282,12 +285,20 @@ responses have no wait state. Unmapped addresses read as 0 and ignore writes.
 
 All registers reset to 0 except BAND_LIMIT. A write to CONTROL while BUSY or CORE_IN_RESET is set gets a
 two-cycle ERROR response and has no effect, whatever its data, because the write data arrives too late
-in the cycle to steer the response. Otherwise it sets BUSY and clears DONE, ERROR, ABANDONED and
-ERROR_CODE. At completion BUSY falls, DONE rises, ERROR and ERROR_CODE give the job's outcome, the four
+in the cycle to steer the response. Otherwise the write gets OKAY. With bit 0 set it sets BUSY and
+clears DONE, ERROR, ABANDONED and ERROR_CODE, and with bit 0 clear it changes nothing.
+
+A job completes once its tile's last beat has been accepted, never before, and DONE is set at most six
+fabric_clk cycles after the core_clk edge that accepts that beat (or the job's op_tlast beat, if an
+errored job takes it later). This and the other counts of cycles across the two clocks below are
+bounds for core_clk at 600 to 652 ps and fabric_clk at 1.25 ns. They allow for a synchronizer that
+misses the first edge after its input changes and for crossing and reset paths at their timing limits.
+At completion BUSY falls, DONE rises, ERROR and ERROR_CODE give the job's outcome, the four
 counters take the job's values, and IRQ_STATUS.DONE (and ERROR, for an errored job) is set. DONE, ERROR
 and ABANDONED then hold until the next START.
 
-irq is high while any IRQ_STATUS bit is set with its IRQ_ENABLE bit. When a write to IRQ_STATUS clears a
+irq is a register that follows, one fabric_clk cycle later, whether any IRQ_STATUS bit is set with its
+IRQ_ENABLE bit, and it falls at once when fabric_rst_n is asserted. When a write to IRQ_STATUS clears a
 bit in the same cycle as an event sets it, the bit is set. The merge rate of a job is PASS_TRIPLES /
 PASS_CYCLES.
 
@@ -295,33 +306,47 @@ Resets
 ------
 
 Each domain has its own reset. Assertion is asynchronous and release is synchronized, and each reset
-must last at least two cycles of its clock. No port completes a transfer while the logic behind it is in
-reset: op_tready, res_tvalid and irq fall as soon as their domain's reset is asserted, and AHB-Lite
-transfers are held off as described below.
+must last at least two cycles of its clock. Both clocks must run during each reset and from then on,
+because the in-reset flags and the crossings need edges of both clocks to be set and seen. No port
+completes a transfer while the logic behind it is in reset: op_tready, res_tvalid and irq fall as soon
+as their domain's reset is asserted, and AHB-Lite transfers are held off as described below.
 
 A core reset alone abandons the running job. op_tready and res_tvalid stay low, the operand source and
 the result writer are expected to be reset by the same core_rst_n, and any beats in flight are lost.
-The fabric side shows STATUS.CORE_IN_RESET while the core is in reset and for a few cycles after. If a
-job was running (BUSY), STATUS then shows ABANDONED and IRQ_STATUS.ABANDONED is set. A START written while
-CORE_IN_RESET is set gets an ERROR response. A START that was in flight when the core reset arrived
-either starts its job once after the reset or ends as abandoned; it never starts a job twice.
+The fabric side shows STATUS.CORE_IN_RESET while the core is in reset and for a few cycles after. It is
+set at most six fabric_clk cycles after core_rst_n falls, and it clears on the 6th to the 12th
+fabric_clk edge after core_rst_n rises (from the 5th with test_mode = 1). If a job was running (BUSY),
+STATUS then shows ABANDONED and IRQ_STATUS.ABANDONED is set, and the four counters keep their values. A
+START written while CORE_IN_RESET is set gets an ERROR response. A START that is in flight when the core
+reset arrives, including one that gets OKAY after core_rst_n falls but before CORE_IN_RESET is set,
+ends as abandoned, and no job starts from it after the reset.
 
 A fabric reset alone clears the registers and lowers irq and ahb_hreadyout. A running job carries on,
 and when it completes, its completion (DONE, the error code and the counters) appears in STATUS after
 the fabric reset has ended, with IRQ_STATUS set accordingly. The band limits return to their reset
 values, which the running job does not see. A START written after the fabric reset while that job
 still runs is accepted and waits until the core is free; the old job's completion is then dropped, and
-STATUS shows only the new job. An AHB-Lite transfer whose data phase is cut by
-fabric_rst_n is discarded. ahb_hreadyout stays low in a data phase until the fabric reset has been
-released internally, so a transfer that the master starts in the first cycle after fabric_rst_n rises
-is completed after a short wait, never lost.
+STATUS shows only the new job.
 
-The two resets may be released in either order. The fabric reset does not clear the fabric's view of
-the core's reset, so CORE_IN_RESET is right from the first transfer after a fabric reset. For example,
-at a power-on with both resets held and fabric_rst_n released first, a read of STATUS in the first
-cycle after the release shows CORE_IN_RESET = 1, and a START written then gets the ERROR response and
-leaves BUSY, ABANDONED and IRQ_STATUS clear. The same holds when core_rst_n is released first and
-fabric_rst_n within the few cycles after it in which the core still counts as in reset.
+ahb_hreadyout stays low from the assertion of fabric_rst_n until the fabric reset has been released
+internally, in a data phase or not, to keep any transfer from completing in reset. This differs from
+the AMBA AHB specification, in which a slave drives HREADYOUT high during reset, so the bus must take
+ahb_hready from this slave only in the slave's own data phase. An AHB-Lite transfer whose data phase is
+cut by fabric_rst_n, or whose address phase falls while fabric_rst_n is low, is discarded. The second
+kind completes with OKAY after the internal release, and a read returns 0. A transfer that the master
+starts in the first cycle after fabric_rst_n rises is completed after a short wait, never lost. The
+release may be asynchronous to fabric_clk, and a transfer whose address phase is sampled by an edge
+that fabric_rst_n rises close to may or may not take effect. It completes after the internal release
+in either case, with OKAY, or with ERROR for a START that is refused.
+
+A running job that meets both resets is lost with nothing reported, because the fabric reset clears BUSY
+and ABANDONED. The two resets may be released in either order. The fabric reset does not clear the
+fabric's view of the core's reset, so CORE_IN_RESET is right from the first transfer after a fabric
+reset. For example, at a power-on with both resets held and fabric_rst_n released first, a read of
+STATUS in the first cycle after the release shows CORE_IN_RESET = 1, and a START written then gets the
+ERROR response and leaves BUSY, ABANDONED and IRQ_STATUS clear. The same holds when core_rst_n is
+released first and fabric_rst_n within the few cycles after it in which the core still counts as in
+reset.
 
 With test_mode = 1 the resets bypass their synchronizers, so each domain leaves reset as its port is
 released. ahb_hreadyout is then high from the release of fabric_rst_n on, and a transfer started in
@@ -339,7 +364,8 @@ Requests that meet
    * - A write to CONTROL while a job runs
      - ERROR response, the running job is unaffected
    * - START after a fabric reset while the core still runs the old job
-     - accepted, started when the core is free; the old job's completion is dropped
+     - accepted, started when the core is free; the old job's completion is dropped. A fabric reset
+       before the core takes the START drops the START instead, and the old job's completion is shown.
    * - START while the core is in reset, including the first cycle after a fabric reset that ends
        while the core is in reset
      - ERROR response
@@ -349,11 +375,14 @@ Requests that meet
      - stored, used from the next START
    * - Completion and a fabric reset at the same time
      - the completion appears after the fabric reset
-   * - Fabric reset within about two fabric cycles after an OKAY START
+   * - Fabric reset asserted less than nine fabric_clk cycles after an OKAY START
      - the job may or may not run; if it runs, it uses the band limits written before the START, and
-       its completion appears after the reset
+       its completion appears after the reset. A later fabric reset does not stop the job, unless its
+       START still waits behind an old job.
    * - Fabric reset while a completion is crossing to the fabric side
-     - the completion is shown after the reset; it may also have been shown before it
+     - the completion is shown after the reset; it may also have been shown before it. A fabric reset
+       asserted less than ten fabric_clk cycles after DONE first shows can make it show again, and a
+       later one never does.
    * - Stream error and capacity error in one job
      - either code is reported
    * - Operand set and pair generator on one bank
@@ -363,6 +392,20 @@ Requests that meet
 
 Erratum of the released tiles
 -----------------------------
+
+Merge rate
+~~~~~~~~~~
+
+All five released tiles (the base, the ECO revision, the compact, the speed grade at 600 ps and the
+fixed tile of release 1.3) hold the merge tree for one or two cycles on most keys that have three or
+four terms in one group of a pass, because their fold unit gives each addition a fixed adder slot. The
+results are the same, bit for bit, and only PASS_CYCLES and JOB_CYCLES are longer. A pass whose keys
+each have four terms takes about 1.4 times its reads (1,085 pass cycles for 768 reads in the example of
+the specification's section Merge rate), and a sustained workload whose keys recur in every k-step
+reaches 3.9 triples per pass cycle at E = 6 instead of at least 5.4. No software action applies.
+
+Reset window
+~~~~~~~~~~~~
 
 The four tiles released before the reset-window fix (the base, the ECO revision, the compact and the
 speed grade at 600 ps) clear the fabric's copy of the core's in-reset flag in a fabric reset. After the

@@ -63,10 +63,21 @@ fold unit takes its triple, so that a node's compare, select and pop stay in one
 handshakes. On equal keys the lower input goes first. Every triple carries its
 2-bit input number to the fold unit, and the root marks the end of each group of four runs, so the fold
 unit never sums across groups although the tree streams from one group into the next without draining.
-The fold unit sums up to four equal keys with one pipelined FP32 adder in the order
+The fold unit sums up to four equal keys with one pipelined FP32 adder of four stages in the order
 ((v0 + v1) + (v2 + v3)). A pair order needs three additions for four terms spread over four input
-cycles, so one adder keeps up with one triple a cycle, whereas a left fold would stall the tree on every
-repeated key.
+cycles, whereas a left fold would need a sum before the next term could join it. A collector gathers a
+key's terms, and the next key or the group's end closes the record into a line of ten stages, from
+which records leave in key order. Each addition has a window of cycles after the close. The first pair
+goes in the close cycle or the next one, from the collector, where a register (overwritten) keeps the
+term that the next key's first term has replaced. The second pair
+of four terms goes one or two cycles after the close (v2 rides in the line, v3 in line_extra). The final
+add goes as its pair sum leaves the adder or one cycle later (from sum_delay), and at most six cycles
+after the close, so that its sum meets the record at the line's end. In each cycle the adder takes the
+addition with the least slack. A search of every input sequence (model/fold_schedule.py, in make
+check) shows that no addition ever misses its window, so the tree never waits, and that each of the
+three holding registers and the tenth line stage is needed. The four released tiles and release 1.3's
+fixed tile have fixed adder slots instead and a line of nine stages, and they hold the tree for a
+cycle or two on most keys of three or four terms (see Merge rate).
 
 After the last chunk, the result packer reads each band's final run in band order, two triples a cycle,
 and packs eight triples into each 512-bit beat.
@@ -105,9 +116,15 @@ Merge rate
 ----------
 
 Each engine retires one triple a cycle in a pass, so a pass over N evenly spread triples takes about
-N/6 cycles. The engines run a pass together, and the pass ends when the last of them finishes. The
-counters PASS_TRIPLES and PASS_CYCLES give the merge rate, and the goal is at least 5.4 triples per
-pass cycle on the testbench's sustained workload, whose bands are evenly filled.
+N/E cycles. The engines run a pass together, and the pass ends when the last of them finishes. A pass
+takes at most the number of triples that its busiest engine reads plus 25 cycles for the start, the
+tree's and the fold unit's fill and the end, whatever the keys' terms. For example, a job whose first
+set leaves band 0 one run of 128 keys and whose second set adds three k-steps of the same 128 keys
+merges in three passes that read 768 triples in engine 0, and it takes at most 843 pass cycles. The
+released tiles, whose fold unit holds the tree on most keys of three or four terms, take 1,085 (run 33). The
+counters PASS_TRIPLES and PASS_CYCLES give the merge rate. The goal is at least 0.9 triples per pass
+cycle for each engine, 0.9 E in all (5.4 at E = 6), on the testbench's sustained workload, whose bands
+are evenly filled.
 
 Units
 -----
@@ -496,20 +513,23 @@ We rejected two other fixes:
 Slot and build
 ~~~~~~~~~~~~~~
 
-The fixed tile is built on the speed grade, because that layout serves all three bins (it was also
-timed at 625 and 652 ps, run 26), so a die of any bin can take it. It is a functional ECO on the
-speed grade's routed database (round 2) and keeps its slot: the outline, macros, pins and pin order,
-power grid, bumps and feed points, and the clock tree. core_clk stays at 600 ps, and the constraints,
-modes, port budgets, Vt cap, IR limit and layers are the speed grade's.
+The fixed tile serves a new die of any bin, so it is built at 600 ps in the compact's slot: the
+outline, macros, pins and pin order, power grid, bumps and feed points. core_clk stays at 600 ps, and
+the constraints, modes, port budgets, Vt cap, IR limit and layers are the speed grade's.
 
 The frozen RTL, testbench and scripts stay as released, so that make still rebuilds every released
-database exactly. The RTL and testbench changes are patches in eco/fix1, which make applies to copies
-in build/compact600_fix1/src. The patched RTL is synthesized with the compact's settings into the
-fixed tile's own folder. The patch stage then copies the fan-in cones of the registers whose next
-state changed into the routed speed grade, removes the cells that no longer drive anything, places
-the new cells by their loads and routes incrementally. Timing is repaired only where the patch needs
-it. The routed netlist must be equivalent to the resynthesized netlist, which becomes sign-off's
-synthesized netlist, and to the patched RTL.
+database exactly. The RTL and testbench changes are patches in eco/fix1 (the reset-window fix, then
+the fold unit's schedule, described in Dataflow), which make applies in order to copies in
+build/compact600_fix1/src. The fold unit's schedule adds about 150 registers to each merge engine, too
+many for a change to a routed database that keeps its clock tree and scan chains, so the fixed tile
+is a new layout: the patched RTL is synthesized with the compact's settings and laid out by the
+compact's scripts into build/compact_fix1, with every signal pin put where the compact's floorplan has
+it, and the speed grade's two rounds take it to 600 ps. A die balances its trees to the compact's
+insertion delay, and the new trees come out a few picoseconds (core_clk) to tens of picoseconds
+(fabric_clk) away from it, so round 1 first brings each clock's mean arrival at the registers to the
+compact's, with a delay buffer in front of the root and the sizes of the top buffers. Release 1.3's
+fixed tile was a patch on the speed grade's routed database instead; its patch stage stays in
+flow/scutum_spgemm_compact600_fix1 and runs at commit 1377832.
 
 .. list-table::
    :header-rows: 1
@@ -522,31 +542,24 @@ synthesized netlist, and to the patched RTL.
      - 600 ps
    * - slot
      - the compact's
-     - the speed grade's, unchanged
-   * - registers whose next state changes
-     - none
-     - the two stages of u_regs.u_flag_sync
-   * - registers added
-     -
-     - none, so the clock tree keeps its sinks
-   * - cells added, removed or moved
-     - 427 added or moved against the compact, none removed (run 26)
-     - at most 1,010 against the speed grade, 1% of its 101,066 placed cells; 2 added, 2 removed,
-       none moved (run 29)
+     - the compact's: outline, pins and pin order, macros, grid
+   * - synthesized cells at 625 ps, registers
+     - 87,676, 27,555 (the compact's)
+     - 93,086, 28,437
+   * - utilization of the scan-inserted netlist
+     - 64.6%
+     - 65.9%, under the floorplan's ceiling of 66%
    * - mean clock arrivals of core_clk and fabric_clk at SS, TT and FF
      - within 0.1 ps of the compact's (run 26)
-     - within 2 ps of the compact's (run 21); within 0.1 ps (run 29)
-   * - paths touched
-     -
-     - fabric_clk at 1.25 ns
+     - fabric_clk brought to the compact's at SS in the flow's timer by round 1; core_clk about 23 ps
+       later than the compact's, open (runs 34 and 35)
 
 Its sign-off configuration is signoff/scutum_spgemm_compact600_fix1.toml, with the speed grade's
-limits under the fixed tile's name and a design file of its own that lists the patched RTL and
-testbench. The released configurations keep their settings. The [frozen] table is against the speed
-grade's routed DEF and keeps the ports, clock tree, pins, pin order, outline and the M8 and M9 supply
-layers. It does not keep the logic, since the function changes, so the changed registers are named in
-the run record and the equivalence checks prove the rest. The goals are the period, the changed-cell
-bound and the clock arrivals above.
+limits under the fixed tile's name, the fixed tile's bound on the release of fabric_rst_n
+(constraints/func_fixed.sdc) and a design file of its own that lists the patched RTL and testbench.
+The released configurations keep their settings. The [frozen] table is against the speed grade's
+routed DEF and keeps the ports, pins, pin order, outline and the M8 and M9 supply layers. The goals
+are the period and the clock arrivals above.
 
 The test change adds to the power-on sequence of the testbench's copy, so that all twelve bench runs
 and the gate-level simulation take it. Both resets are held and fabric_rst_n is released first. In the

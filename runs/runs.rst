@@ -323,3 +323,30 @@ cells plus macros.
      - as runs 23, 27 and 30
      - 0 (sampled draws)
      - as runs 23, 27 and 30
+   * - 33 fold unit schedule: merge-rate jobs, schedule search, unit test
+     - ab5e773, 5aeed36
+     - released fold unit fails 6 rate checks (1,085 pass cycles against 843; 3.88 triples a cycle), fixed unit passes (834; 5.59); search 147 states, no miss; unit test 87,445 records
+     -
+     -
+     -
+     -
+     -
+     -
+   * - 34 fixed tile, new layout in the compact's slot, rounds at 600 ps
+     - 8920234 and the pin fix after it
+     - synthesis 93,086 cells, 65.9%; detailed route 0 violations; round 2 no failing endpoint; fabric_clk mean arrival brought to the compact's, core_clk 23 ps late
+     - +7.7 at 600 ps (flow)
+     - 0
+     - +7.5 (flow)
+     - 79 and 5 tracks at global route
+     - 0 (router)
+     - 38,153 (17,086 cells, 21,067 macros, synthesized)
+   * - 35 fixed tile, new layout: signoff --record
+     - 77af234
+     - not complete at landing: 13 checks passed (frozen, equiv, rtl, bench, slack 42 of 42, corners among them), electrical failed (slew of 15 pins at SS, 338.4 ps against 320 ps)
+     - passed (sign-off's slack check)
+     - 0
+     - passed (slack check)
+     - as run 34
+     - not run at landing
+     - as run 34

@@ -11,26 +11,41 @@ clock, and then taken to 625 ps by timing ECO on the routed database. A compact 
 same RTL out afresh at 625 ps in a die of 89.5% of the base's area, so that one tile serves dies
 with either memory bin. Its speed grade takes the compact to 600 ps for the 10.0 Gb/s stack bin by
 two timing ECO rounds on the compact's routed database, and keeps the compact's slot exactly. The
-fixed tile is the speed grade with the reset-window fix, a functional ECO on its routed database that
-changes two cells' worth of logic, and is the tile for a new die of any bin.
+fixed tile is the tile for a new die of any bin: the same RTL with the reset-window fix and a fold-unit
+schedule that keeps the merge tree at one triple a cycle, laid out afresh in the compact's slot and
+taken to 600 ps by the speed grade's two rounds.
 
 ![Routed layout](runs/layout_routed.png)
 
-Release 1.3 adds the fixed tile. One `make release SIGNOFF_FLAGS=--release` from a clean checkout of
-commit 1377832 built the compact, the speed grade's two rounds and the patch stage, and gave SIGNOFF
-PASS on the fixed tile (30 checks, none pending, the record check passed on all 18 figures), every
-check of our own passed, and the base, ECO round 1, the compact and the speed grade rebuilt in the
-same command have routed layouts identical, byte for byte, to release 1.2's (run 30). Their
-sign-offs are those of release 1.1 (run 23, commit 8c04d54: SIGNOFF PASS on the base at 652 ps, ECO
-round 1 at 625 ps and the compact at 625 ps) and release 1.2 (run 27, commit ef1080f: SIGNOFF PASS
-on the speed grade at 600 ps), whose configurations' settings and layouts are unchanged. The
-compact's die is 282.96 x 212.22 um (60,050 um2, 89.5% of the base's), and the speed grade's and the
-fixed tile's are the same.
+This revision lays out the fixed tile anew, since the fold unit's schedule adds about 150 registers
+to each merge engine. It is not signed off yet. Its layout meets 600 ps in the flow's timer (setup +7.7 ps at SS, hold
++7.5 ps at FF, no failing endpoint in either mode), routes with no violation, keeps the speed grade's
+slot, and sign-off's run on it (run 35, a working copy of commit 77af234 with --record) had passed
+lock, size, structure, placement, design, frozen, rtl, equiv, bench, LVS, crossings, grid, coverage,
+parasitics, slack (42 of 42) and corners when this revision landed, and had failed electrical: 15 pins
+at SS see a slew of 338.4 ps against 320 ps. Its other checks had not finished, and core_clk's mean
+arrival at the registers stands about 23 ps later than the compact's in the flow's timer, against
+a goal of 2 ps (run 34), so that goal is expected to fail too. The released tiles' sign-offs are those of release 1.1 (run 23,
+commit 8c04d54: SIGNOFF PASS on the base at 652 ps, ECO round 1 at 625 ps and the compact at 625 ps),
+release 1.2 (run 27, commit ef1080f: the speed grade at 600 ps) and release 1.3 (run 30, commit
+1377832: the first fixed tile, a functional ECO on the speed grade's routed database), whose
+configurations' settings and layouts are unchanged. The patch stage that built release 1.3's fixed
+tile (flow/scutum_spgemm_compact600_fix1/patch.mk and patch.tcl, scripts/eco_cones.py) stays in the
+tree and runs at commit 1377832; no target runs it now. The compact's die is 282.96 x 212.22 um
+(60,050 um2, 89.5% of the base's), and the speed grade's and the fixed tile's are the same.
 
 ## Erratum of the released tiles
 
-The four released tiles (base, ECO revision, compact and speed grade) clear the fabric side's copy of
-the core's in-reset flag in a fabric reset. When the fabric reset ends while the core is in reset, as at
+The five released tiles (the base, the ECO revision, the compact, the speed grade and release 1.3's
+fixed tile) hold the merge tree for one or two cycles on most keys that have three or four terms in
+one group of a pass, since their fold unit gives each addition a fixed adder slot. Results are the
+same, bit for bit, and only PASS_CYCLES and JOB_CYCLES are longer: a pass over keys of four terms takes
+about 1.4 times its reads, and a sustained workload whose keys recur in every k-step merges 3.9
+triples a pass cycle at E = 6 against the specification's 5.4 (run 33). The fixed tile of this
+revision does not have the fault.
+
+The four tiles released before release 1.3 (base, ECO revision, compact and speed grade) clear the
+fabric side's copy of the core's in-reset flag in a fabric reset. When the fabric reset ends while the core is in reset, as at
 a power-on that releases fabric_rst_n first, STATUS reads CORE_IN_RESET = 0 for two fabric cycles, and a
 START written then gets OKAY and is reported ABANDONED instead of getting the ERROR response. Software
 on a die with a released tile waits four fabric_clk cycles after fabric_rst_n rises before its first
@@ -42,14 +57,14 @@ tile does not have the defect (runs 28 and 29).
 The figures of the base, the ECO revision and the compact are from run 23 (release 1.1): sign-off's
 whole runs of the three configurations in `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of 8c04d54, and our own checks in the same command. The speed grade's are from run 27
-(release 1.2), whose figures equal those of run 26, its record. The fixed tile's are from run 30
+(release 1.2), whose figures equal those of run 26, its record. Release 1.3's fixed tile's are from run 30
 (release 1.3), whose figures equal those of run 29, its record. The routed layouts are identical to
 those of runs 17 (base and ECO revision) and 21 (compact), each record check found the recorded
 figures equal, and the base's and the compact's sign-off reports equal those of runs 22 and 21 in
 every figure but the simulation's run time. The compact's routed layout is pictured in
 runs/compact_routed.png.
 
-| Target | Specification | Base, 652 ps | ECO round 1, 625 ps | Compact, 625 ps | Speed grade, 600 ps | Fixed tile, 600 ps |
+| Target | Specification | Base, 652 ps | ECO round 1, 625 ps | Compact, 625 ps | Speed grade, 600 ps | Release 1.3's fixed tile, 600 ps |
 |---|---|---|---|---|---|---|
 | core clock period, func | 652 ps, then 625 ps; 600 ps for the speed grade | met: setup +20.2 ps at SS, +111.7 at TT, +159.9 at FF | met: setup +8.9 ps at SS, +98.5 at TT, +145.1 at FF | met: setup +16.9 ps at SS, +104.8 at TT, +144.0 at FF; at 652 ps +15.5 at SS (flow's timer) | met in both timers: setup +7.3 ps at SS, +89.4 at TT, +133.0 at FF (sign-off), +10.0 at SS (flow's timer); at 625 and 652 ps +22.6 and +36.1 at SS (flow's timer) | met in both timers: setup +7.3 ps at SS, +89.4 at TT, +133.0 at FF (sign-off), +10.0 at SS (flow's timer); at 625 and 652 ps +22.6 and +36.1 at SS (flow's timer) |
 | hold, func | slack >= 0 at SS and FF | +22.1 ps at SS, +13.1 at TT, +1.9 at FF | +24.9 ps at SS, +15.2 at TT, +8.1 at FF | +21.9 ps at SS, +12.8 at TT, +7.6 at FF | +21.9 ps at SS, +13.3 at TT, +7.6 at FF | +21.9 ps at SS, +13.3 at TT, +7.6 at FF |
@@ -86,6 +101,7 @@ tags are kept in the repository as well.
 | release 1.2 | ef1080f | v1.2 | the speed grade signed off by one `make release` from a clean checkout, with the release bars, and the three released layouts rebuilt equal to release 1.1's (run 27) |
 | fixed tile, 600 ps | 08998d2 | | `make fix1-eco`: the reset-window fix as a functional ECO on the speed grade's round 2 (runs 28 and 29), signed off with `--record` (run 29, record 1da4b31) |
 | release 1.3 | 1377832 | v1.3 | the fixed tile signed off by one `make release` from a clean checkout, with the release bars, and the four released layouts rebuilt equal to release 1.2's (run 30) |
+| fixed tile, new layout, 600 ps | 77af234 | | the fold unit's schedule (runs 33 and 34) and the fixed tile laid out anew in the compact's slot; sign-off (run 35) not complete |
 
 ## Building and checking
 
@@ -96,9 +112,10 @@ with the RTL, sign-off's early constraint and tap checks, and the project's own 
 floorplan, the routed layout, the SLVT share and the scan chains, and the failing cases of the views
 and frozen-grid checks, each beside a case that it must fail. `.ci/run` installs what these need and
 runs it. CI also runs the fixed tile's patched testbench on the patched RTL and the same testbench
-on the frozen RTL, which must fail, and the directed test of a START after a fabric reset alone. The
-ECO rounds, the compact's layout, the speed grade and the fixed tile's patch stage run in `make
-signoff` and `make release`, not in CI; CI sees only the failing cases of the compact's floorplan
+on the frozen RTL, which must fail, the directed test of a START after a fabric reset alone, and the
+fold unit's own test on the fixed tile's unit and on the released one, which must fail. The ECO
+rounds, the compact's layout, the speed grade and the fixed tile's layout run in `make signoff` and
+`make release`, not in CI; CI sees only the failing cases of the compact's floorplan
 check, the released-layout comparison and the abstract comparison. Stages are redone only when the
 content of their inputs changes, and `build/` holds every result.
 
@@ -117,10 +134,11 @@ content of their inputs changes, and `build/` holds every result.
 | `make check-floorplan`, `make check-route`, `make check-vt`, `make check-scan` | the floorplan and scan targets on the placed layout, the routed layout against signoff/pending, the SLVT share, and the scan shift simulation through every chain; each has a `-fails` target that must see it fail, as do the views' own check (`check-views-fails`) and `check-frozen` |
 | `make power-sources` | sign-off's supply feed points under the bumps, from the routed grid |
 | `make compact600-TARGET` | any target above for the speed grade at 600 ps (`LAYOUT=compact600`): `make compact600-eco` runs its rounds on the compact's routed database into `build/compact600/` with the settings and fixes in `flow/scutum_spgemm_compact600/`, and `compact600-eco-timing`, `-eco-views`, `-eco-eq`, `-eco-checks` and `-check-abstract` (its LEF against the compact's) work as for the ECO revision; `make signoff-compact600` signs it off, and `make signoff` runs it after the compact |
-| `make fix1-TARGET` | any target above for the fixed tile (`LAYOUT=compact600_fix1`), after the speed grade's last round and views: `make fix1-eco` applies the patches of `eco/fix1/` to copies of `rtl/` and `tb/`, synthesizes the patched RTL into `build/compact600_fix1/syn`, and runs the patch stage on the speed grade's round 2 into `build/compact600_fix1/patch`; `-eco-views`, `-eco-eq`, `-check-abstract` and `-eco-own-checks` (every check of its own, the four-state run of the patched testbench included) work as for the speed grade; `make signoff-fix1` signs it off, and `make signoff` runs it after the speed grade |
+| `make fix1-TARGET` | any target above for the fixed tile (`LAYOUT=compact600_fix1`): `make fix1-eco` applies the patches of `eco/fix1/` in order (rtl.patch and fold.patch; tb.patch and tb_fold.patch) to copies of `rtl/` and `tb/`, synthesizes and lays out the patched RTL with the compact's flow into `build/compact_fix1/` (`make compact_fix1-TARGET`), with every signal pin where the compact has it, and runs the speed grade's rounds on it into `build/compact600_fix1/`, the first of which also brings each clock's mean arrival to the compact's; `-eco-views`, `-eco-eq`, `-check-abstract` (against the speed grade's LEF) and `-eco-own-checks` work as for the speed grade; `make signoff-fix1` signs it off, and `make signoff` runs it after the speed grade |
 | `make check-window-fails`, `make check-fix1-function` | the patched testbench on the frozen RTL, which must fail every run on the reset-window checks, and sign-off's bench of the patched testbench on the patched RTL; both run in CI |
 | `make check-fix1-start`, `make check-fix1-start-fails` | the directed test of a START in the first cycle after a fabric reset alone, on the patched RTL, and on a copy whose flag synchronizer resets to 1, which must fail; both run in CI; `make check-fix1-start-netlist` runs it on the fixed tile's routed netlist, once `make fix1-eco` has built it |
-| `make release` | release 1.3: the fixed tile built and signed off (`SIGNOFF_FLAGS=--release`), its own checks beside the sign-off, and beside them the base and ECO round 1 rebuilt, then the four released layouts compared with release 1.2's routed DEFs (`make check-released`, against runs/release_1_2_layouts.sha256) |
+| `make check-fold-unit`, `make check-fold-unit-fails` | the fold unit's own random test on the fixed tile's unit, and on the released unit, which must fail because it holds the tree; both run in CI |
+| `make release` | the fixed tile built and signed off (`SIGNOFF_FLAGS=--release`), its own checks beside the sign-off, and beside them the base and ECO round 1 rebuilt, then the four tiles released up to release 1.2 compared with release 1.2's routed DEFs (`make check-released`, against runs/release_1_2_layouts.sha256) |
 | `make compact-TARGET` | any target above for the compact derivative (`LAYOUT=compact`): its synthesis at 625 ps and layout in `build/compact/`, its views, its checks with its own floorplan targets, and `make compact-timing-652`, the routed compact timed at 652 ps; `make signoff-compact` signs it off, and `make signoff` runs it after the base and the ECO revision |
 
 The project needs the `signoff` command (the sign-off), OpenROAD, Verilator, KLayout, Python 3 with
@@ -141,7 +159,7 @@ signoff/scutum_spgemm_compact600_fix1.toml` (the fixed tile) is a sign-off.
 | `doc/design_review.rst` | the plan's review findings, their fixes and the tests that cover them |
 | `doc/integration.rst` | the hand-off note: what the die must provide around each copy, for each revision |
 | `rtl/` | the SystemVerilog, one module per file; `scutum_spgemm` is the top; frozen as released |
-| `eco/fix1/` | the fixed tile's RTL and testbench patches, which make applies to copies, and its design file |
+| `eco/fix1/` | the fixed tile's RTL and testbench patches, which make applies to copies, its design file, the directed START test and the fold unit's own test with its vector generator |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking testbench, and the scan shift testbench of the netlist |
 | `constraints/` | the SDC of each mode |
@@ -162,7 +180,12 @@ signoff/scutum_spgemm_compact600_fix1.toml` (the fixed tile) is a sign-off.
   memories have typical timing views only and their power is the specification's figure.
 - The AHB-Lite transfer flag is cleared by fabric_rst_n itself, so that a transfer in the first cycle
   after the reset is captured. That crossing is listed as "other" with its reason and is not verified
-  by structure; its release is timed against the port.
+  by structure. The release may be asynchronous to fabric_clk, and a flag that it leaves metastable is
+  masked while ahb_hreadyout stays low, provided that the flag and the first flop of the reset
+  synchronizer see the release within one fabric period, less the recovery and removal windows, of
+  each other. The fixed tile's constraints bound both to 625 ps from the port
+  (constraints/func_fixed.sdc); the released tiles rest on their routed delays, which no constraint
+  holds to that.
 - Four mutants of the default draw and four of the seed 7 draw survive and cannot show at the outputs
   (run 05). The issue-rate checks of the bench rest on the rates that the specification states, and
   the design passes the pair_rate case with 60 cycles to spare. The bench now has twelve runs, the
@@ -186,15 +209,24 @@ signoff/scutum_spgemm_compact600_fix1.toml` (the fixed tile) is a sign-off.
   killed. The base passed when run again alone, the ECO revision and the compact passed, and the fixed
   tile passed (30 checks, record 18 of 18). The speed grade's sign-off was not run again, and stands as run 27. Make signoff
   now runs one sign-off at a time (about four hours for all five), which has not been run whole.
-- In the fixed tile, DRC ran on sign-off's default draw of windows only (runs 29 and 30). Its routed
-  netlist is proved equal to the patched RTL by our own check with the compact's synthesis stages as
-  the guide; with the patched synthesis' stages the proof did not finish in its hour (run 29).
+- In release 1.3's fixed tile, DRC ran on sign-off's default draw of windows only (runs 29 and 30).
+- The fixed tile of this revision is not signed off (run 35). Open: the slew of 15 pins at SS, which
+  an ECO step can size away; core_clk's insertion delay, about 23 ps later than the compact's, since
+  the new tree for the larger netlist is deeper in part and a late tree cannot be made early from its
+  root (run 34); sign-off's checks that had not finished at landing (mutants, gate-level simulation,
+  DRC, IR, power, clocks, goals, record). runs/signoff.csv still holds release 1.3's fixed tile's
+  record, so a release run of this tile cannot pass the record check until a --record run completes.
+- The merge-rate jobs of the patched testbench run at E = 6 only, since the bench fixes E and must not
+  override parameters; the schedule's search and the fold unit's own test do not depend on E. The
+  jobs are in the limits run, since the bench already has the twelve runs that sign-off takes
+  (run 33).
 - The reset-window test's check with the core released first relies on the core's in-reset flag
   staying set for about ten core cycles after core_rst_n rises, which the interface document gives only
   as "a few cycles" (run 28). The released test of a fabric reset alone makes no START in the first
   cycle after it. Our directed test makes that START in both modes on the patched RTL (make
-  check-fix1-start, in CI) and on the fixed tile's routed netlist (make check-fix1-start-netlist, run
-  by hand on the release run's netlist), but it is not part of sign-off's bench (run 31).
+  check-fix1-start, in CI) and on release 1.3's fixed tile's routed netlist (make
+  check-fix1-start-netlist, run by hand on the release run's netlist), but it is not part of
+  sign-off's bench (run 31).
 - Release 1.1's run took about 4 hours 10 minutes with two sign-offs side by side at
   `SIGNOFF_JOBS=7`, and left 2.3 GB of 47 GB free at its lowest (run 23). Run 32 ran out of memory
   in the same order, so make signoff now runs one sign-off at a time unless SIGNOFF_SIDE_BY_SIDE=1.
