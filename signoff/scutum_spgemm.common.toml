@@ -77,7 +77,7 @@ scheme = "other"
 from = ["fabric_rst_n"]
 to = ["u_regs.u_front.transfer_valid"]
 modes = ["func"]
-reason = "fabric_rst_n may be released at any time against fabric_clk. The flag can then go metastable only at an edge that samples an address phase to the block, and ahb_hreadyout stays low until the synchronized release one or two edges later, so the flag has resolved before any register or the bus uses it, and only whether that transfer takes effect is decided. This needs the flag and the synchronizer's first flop to see the release within one fabric period, less the recovery and removal windows, of each other. The fixed tile bounds the port to both at 625 ps, while the four earlier tiles' layouts rest on their routed port delays, which no constraint holds to that"
+reason = "fabric_rst_n may be released at any time against fabric_clk. The flag can then go metastable only at an edge that samples an address phase to the block, and ahb_hreadyout stays low until the synchronized release one or two edges later, so the flag has resolved before any register or the bus uses it, and only whether that transfer takes effect is decided. This needs the flag and the synchronizer's first flop to see the release within one fabric period, less the recovery and removal windows, of each other. The fixed tile bounds the port to both at 625 ps, while the released tiles' layouts rest on their routed port delays, which no constraint holds to that"
 
 [[crossing]]
 scheme = "reset"
