@@ -27,9 +27,22 @@ frozen check on 32 scan pins and 13 pins out of order, and was stopped.
    PASS  slack        42 of 42 items passed
    PASS  corners      11 of 11 items passed
    PASS  macros       11 of 11 items passed
+   PASS  power        4 of 4 items passed
+   FAIL  gatesim      22 of 24 items passed
+           fail synth/test=limits: fails from seed1, seed2, seed3, ones: BENCH FAIL: result beat 0 of 16, slot 0: got 00064000c0508747, expected 00064000c9433bba, ...
+           fail final/test=limits: fails from seed1, seed2, seed3, ones: ...
 
-The remaining checks (mutants, gate-level simulation, DRC, IR, power, clocks, goals, record) had not
-finished when this revision landed, so the run gives no verdict here, and runs/signoff.csv is not
+The gate-level runs of the limits run fail in the first merge-rate job of the patched testbench, on
+both netlists and from every start. The netlist's results are the same from every start (got
+c0508747 in the first beat each time), while the bench's expected value changes with the start
+(c9433bba from seed 1, 6a4d7925 from seed 2, ff800000 from all ones), and gatesim fills the bench's
+uninitialised variables from the start. So the bench's own reference for that job reads something
+that it never set (tb_fold.patch), which the RTL runs hide because the simulator there starts every
+variable at 0. That is a fault of the test, found here and not yet fixed; the netlist is not shown
+wrong by it, and no claim is made that it is right for that job.
+
+The remaining checks (mutants, DRC, IR, clocks, goals, record) had not finished when this revision
+landed, so the run gives no verdict here, and runs/signoff.csv is not
 renewed. The slew misses are 15 pins on one net's loads, which the flow's repair did not see at its
 own slew limit; an ECO step that sizes their driver or splits the net is the next work. core_clk's
 mean arrival stands about 23 ps later than the compact's in the flow's timer (run 34), so the goal of

@@ -343,7 +343,7 @@ cells plus macros.
      - 38,153 (17,086 cells, 21,067 macros, synthesized)
    * - 35 fixed tile, new layout: signoff --record
      - 77af234
-     - not complete at landing: 13 checks passed (frozen, equiv, rtl, bench, slack 42 of 42, corners among them), electrical failed (slew of 15 pins at SS, 338.4 ps against 320 ps)
+     - not complete at landing: 15 checks passed (frozen, equiv, rtl, bench, slack 42 of 42, corners, power among them), electrical failed (slew of 15 pins at SS, 338.4 ps against 320 ps), gatesim failed in the limits run (the merge-rate job's expected values read an unset bench variable)
      - passed (sign-off's slack check)
      - 0
      - passed (slack check)

@@ -22,8 +22,11 @@ to each merge engine. It is not signed off yet. Its layout meets 600 ps in the f
 +7.5 ps at FF, no failing endpoint in either mode), routes with no violation, keeps the speed grade's
 slot, and sign-off's run on it (run 35, a working copy of commit 77af234 with --record) had passed
 lock, size, structure, placement, design, frozen, rtl, equiv, bench, LVS, crossings, grid, coverage,
-parasitics, slack (42 of 42) and corners when this revision landed, and had failed electrical: 15 pins
-at SS see a slew of 338.4 ps against 320 ps. Its other checks had not finished, and core_clk's mean
+parasitics, slack (42 of 42), corners, macros and power when this revision landed, and had failed
+electrical (15 pins at SS see a slew of 338.4 ps against 320 ps) and gatesim, whose limits run fails
+in the new merge-rate job because the patched testbench's own expected values read a variable that it
+never set (they change with the start while the netlist's results do not, run 35). Its other checks
+had not finished, and core_clk's mean
 arrival at the registers stands about 23 ps later than the compact's in the flow's timer, against
 a goal of 2 ps (run 34), so that goal is expected to fail too. The released tiles' sign-offs are those of release 1.1 (run 23,
 commit 8c04d54: SIGNOFF PASS on the base at 652 ps, ECO round 1 at 625 ps and the compact at 625 ps),
@@ -211,7 +214,8 @@ signoff/scutum_spgemm_compact600_fix1.toml` (the fixed tile) is a sign-off.
   now runs one sign-off at a time (about four hours for all five), which has not been run whole.
 - In release 1.3's fixed tile, DRC ran on sign-off's default draw of windows only (runs 29 and 30).
 - The fixed tile of this revision is not signed off (run 35). Open: the slew of 15 pins at SS, which
-  an ECO step can size away; core_clk's insertion delay, about 23 ps later than the compact's, since
+  an ECO step can size away; the patched testbench's first merge-rate job, whose expected values
+  depend on a bench variable that it never sets, so gatesim fails on it; core_clk's insertion delay, about 23 ps later than the compact's, since
   the new tree for the larger netlist is deeper in part and a late tree cannot be made early from its
   root (run 34); sign-off's checks that had not finished at landing (mutants, gate-level simulation,
   DRC, IR, power, clocks, goals, record). runs/signoff.csv still holds release 1.3's fixed tile's
