@@ -1,6 +1,6 @@
 --- a/tb/scutum_spgemm_tb.sv
 +++ b/tb/scutum_spgemm_tb.sv
-@@ -1460,6 +1460,492 @@
+@@ -1460,6 +1460,503 @@
      $display("FIGURE cycles %0d", sum_job_cycles);
    endtask
  
@@ -195,6 +195,15 @@
 +    end
 +  endtask
 +
++  // Starts a key's entry in the chunk with no terms. An entry made by writing one term would start its
++  // other terms at the element type's default, which is not zero in every simulator.
++  function automatic void chunk_key(input longint key);
++    if (!chunk_present.exists(key)) begin
++      chunk_present[key] = '0;
++      chunk_values[key] = '0;
++    end
++  endfunction
++
 +  // Adds one pass: the triples each engine reads in it, and the busiest engine's count
 +  task automatic count_pass(input int reads[E]);
 +    int most;
@@ -227,6 +236,7 @@
 +    first_reads = '{default: 0};
 +    second_reads = '{default: 0};
 +    foreach (accumulated[key]) begin
++      chunk_key(key);
 +      chunk_values[key][0] = accumulated[key];
 +      chunk_present[key][0] = 1'b1;
 +    end
@@ -307,6 +317,7 @@
 +      fold_elements.push_back({2'b10, 2'b00, 12'(columns[j]), column_value});
 +      foreach (rows[i]) begin
 +        key = (longint'(bands[i]) << 24) | (longint'(columns[j]) << 12) | longint'(rows[i]);
++        chunk_key(key);
 +        chunk_values[key][chunk_ksteps + 1] = bf16_product(row_values[i], column_value);
 +        chunk_present[key][chunk_ksteps + 1] = 1'b1;
 +      end
@@ -493,7 +504,7 @@
    // Test mode with scan_en low. The resets act straight from their ports, so ahb_hreadyout is high
    // from the release of fabric_rst_n on, and a transfer started in that cycle has no wait state,
    // where the functional mode holds it for two edges.
-@@ -1570,6 +2056,7 @@
+@@ -1570,6 +2067,7 @@
            run_case("limits");
            run_case("band_counts");
            test_issue_rate();
@@ -501,7 +512,7 @@
          end
          "review": begin
            run_case("review");
-@@ -1603,6 +2090,9 @@
+@@ -1603,6 +2101,9 @@
          "workload": begin
            test_workload();
          end
