@@ -20,6 +20,10 @@ SLOT_PINS := build/compact/pnr/3_place.def
 FLOORPLAN_SCRIPTS += $(FLOW_DESIGN)/slot_pins.tcl $(SLOT_PINS)
 PLACE_SCRIPTS += $(FLOW_DESIGN)/slot_pins.tcl $(SLOT_PINS)
 PNR_ENV += PINS_FROM=$(SLOT_PINS)
+# Its clock tree has settings of its own, so that its insertion delay comes near the compact's
+CTS_SETTINGS := flow/$(DESIGN)_compact600_fix1/cts_settings.tcl
+CTS_SCRIPTS += $(CTS_SETTINGS)
+PNR_ENV += CTS_SETTINGS=$(CTS_SETTINGS)
 endif
 LAYOUT_VIEWER := QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 LAYOUT_WINDOW := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -no_splash

@@ -17,12 +17,19 @@ set_wire_rc -clock -layer M5
 # the balanced tree, so it is clocked with the registers that it exchanges data with. Every clock pin,
 # the gates' too, is held to 70 ps at the slow corner, under sign-off's 60 ps at the typical one, which
 # is about 0.7 times as slow; the builder's own slew aim covers register pins only. The buffers are
-# LVT, the design's base flavour, with a strong root for the trunk up the spine.
+# LVT, the design's base flavour, with a strong root for the trunk up the spine. A layout may give
+# other cells and another skew limit in a script of its own, which CTS_SETTINGS names.
 set_max_transition 70 -clock_path [all_clocks]
+set tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_root BUFx16f_ASAP7_75t_L
+set tree_max_skew 30
+if {[info exists ::env(CTS_SETTINGS)] && $::env(CTS_SETTINGS) ne ""} {
+  source $::env(CTS_SETTINGS)
+}
 clock_tree_synthesis \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx16f_ASAP7_75t_L \
-  -max_skew 30
+  -buf_list $tree_buffers \
+  -root_buf $tree_root \
+  -max_skew $tree_max_skew
 
 # Port budgets from the built tree: the SDC now gives each port delay the mean arrival at the registers
 estimate_parasitics -placement

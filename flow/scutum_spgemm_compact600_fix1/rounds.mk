@@ -7,6 +7,9 @@ include flow/$(DESIGN)_compact600/rounds.mk
 ECO_FIXES_1 := flow/$(DESIGN)_compact600_fix1/round1.tcl
 ECO_FIX_SOURCES_1 := flow/$(DESIGN)_compact600/round1.tcl
 
+# Round 2 sizes the drivers of the scan_en and test_mode trees, whose slew no repair sees
+ECO_FIXES_2 := flow/$(DESIGN)_compact600_fix1/round2.tcl
+
 
 ECO_VIEWS_DIR := $(ECO_BUILD)/views
 
