@@ -181,7 +181,7 @@ SIGNOFF_FLAGS ?=
 check: check-model check-function xprop place check-floorplan check-floorplan-fails eq early check-route \
 	check-route-fails check-vt check-vt-fails check-scan check-scan-fails check-views-fails check-frozen-fails \
 	compact-check-floorplan-fails check-released-fails check-abstract-fails check-fix1-function check-window-fails \
-	check-fix1-start check-fix1-start-fails check-fold-unit check-fold-unit-fails
+	check-fix1-start check-fix1-start-fails check-fold-unit check-fold-unit-fails check-fold-unit-mutant
 
 # The model's tests need pytest and NumPy; they are installed here when missing, so that make signoff
 # from a clean checkout runs them on a machine that lacks them
@@ -327,6 +327,22 @@ check-fold-unit-fails: $(FOLD_UNIT_VECTORS)
 		echo "check-fold-unit-fails: simulator exit $$(cat $(FOLD_UNIT_DIR)/frozen/status), in_ready never seen low"; \
 		exit 1; fi
 	@echo 'check-fold-unit-fails: the frozen fold unit dropped in_ready, so the test failed on it, as it must'
+
+# Sign-off's mutant 103 (a stuck-at 0 on tag_valid[LATENCY] in the load of sum_delay) survives the
+# testbench, whose jobs never make a final add wait a cycle, and so never read sum_delay. The fold
+# unit's own test must fail on a copy of the fixed tile's unit with that mutant.
+FOLD_UNIT_MUTANT := 's/if (tag_valid\[LATENCY\] \& (tag_kind\[LATENCY\] == LAST_PAIR)) begin/if (1'"'"'b0 \& (tag_kind[LATENCY] == LAST_PAIR)) begin/'
+.PHONY: check-fold-unit-mutant
+check-fold-unit-mutant: $(FIX_RTL) $(FOLD_UNIT_VECTORS)
+	@rm -rf $(FOLD_UNIT_DIR)/mutant_rtl && mkdir -p $(FOLD_UNIT_DIR)/mutant_rtl
+	@for file in $(FOLD_UNIT_FILES); do cp $(FIX_SRC)/rtl/$$file $(FOLD_UNIT_DIR)/mutant_rtl/; done
+	@sed -i $(FOLD_UNIT_MUTANT) $(FOLD_UNIT_DIR)/mutant_rtl/spg_fold_unit.sv
+	@cmp -s $(FIX_SRC)/rtl/spg_fold_unit.sv $(FOLD_UNIT_DIR)/mutant_rtl/spg_fold_unit.sv \
+		&& { echo 'check-fold-unit-mutant: the mutant was not applied'; exit 1; } || true
+	$(call fold_unit_run,$(FOLD_UNIT_DIR)/mutant_rtl,$(FOLD_UNIT_DIR)/mutant)
+	@if [ "$$(cat $(FOLD_UNIT_DIR)/mutant/status)" = 0 ] || ! grep -q '^BENCH FAIL: .*record .* sum' $(FOLD_UNIT_DIR)/mutant/sim.log; then \
+		echo "check-fold-unit-mutant: the test passed the mutant"; exit 1; fi
+	@echo 'check-fold-unit-mutant: the fold unit with mutant 103 gave wrong sums, so the test failed on it, as it must'
 
 # Sign-off of both revisions, the base and then the ECO revision: every stage to GDS and the views,
 # the sign-off command, then the project's own checks. Each of them runs even when one before it fails;
