@@ -45,22 +45,21 @@ scutum_spgemm_compact600,setup_slack_ns,0.007322
 scutum_spgemm_compact600,synth_cells,87676
 scutum_spgemm_compact600,timed_endpoints,119000
 scutum_spgemm_compact600,wire_length_um,938439
-scutum_spgemm_compact600_fix1,bench_cycles,32246
-scutum_spgemm_compact600_fix1,bench_merge_rate,5.54
-scutum_spgemm_compact600_fix1,cell_area_um2,17873
+scutum_spgemm_compact600_fix1,bench_cycles,32272
+scutum_spgemm_compact600_fix1,bench_merge_rate,5.53
+scutum_spgemm_compact600_fix1,cell_area_um2,18529.3
 scutum_spgemm_compact600_fix1,core_area_um2,57929.3
 scutum_spgemm_compact600_fix1,die_area_um2,60049.8
-scutum_spgemm_compact600_fix1,eco_changed_cells,4
-scutum_spgemm_compact600_fix1,excepted_endpoints,6609
-scutum_spgemm_compact600_fix1,exceptions,22
-scutum_spgemm_compact600_fix1,hold_slack_ns,0.007592
-scutum_spgemm_compact600_fix1,max_delays_ns,10.55
+scutum_spgemm_compact600_fix1,excepted_endpoints,6768
+scutum_spgemm_compact600_fix1,exceptions,23
+scutum_spgemm_compact600_fix1,hold_slack_ns,0.007655
+scutum_spgemm_compact600_fix1,max_delays_ns,11.175
 scutum_spgemm_compact600_fix1,period_ns,0.6
-scutum_spgemm_compact600_fix1,power_mw,196.502
-scutum_spgemm_compact600_fix1,setup_slack_ns,0.007322
-scutum_spgemm_compact600_fix1,synth_cells,88310
-scutum_spgemm_compact600_fix1,timed_endpoints,119000
-scutum_spgemm_compact600_fix1,wire_length_um,938441
+scutum_spgemm_compact600_fix1,power_mw,191.018
+scutum_spgemm_compact600_fix1,setup_slack_ns,0.008408
+scutum_spgemm_compact600_fix1,synth_cells,93050
+scutum_spgemm_compact600_fix1,timed_endpoints,122672
+scutum_spgemm_compact600_fix1,wire_length_um,965904
 scutum_spgemm_eco,bench_cycles,32246
 scutum_spgemm_eco,bench_merge_rate,5.54
 scutum_spgemm_eco,cell_area_um2,17655.7
