@@ -366,7 +366,8 @@ synthesis found.
      - serious
      - The fold unit's own test (random keys of one to four terms, bubbles, ends of group, clears and
        special values, compared bit for bit) and the merge-rate jobs in the patched testbench.
-     - make check-fold-unit, which fails on that copy
+     - make check-fold-unit, which fails on that copy; make check-fold-unit-mutant, which must see it
+       fail on sign-off's surviving mutant 103, a final add's sum never kept (run 36)
    * - R40
      - The first form held both operands of a waiting first pair in two new registers. The compact core
        was then 66.0% full, above the floorplan's ceiling of 66%, and the floorplan stopped.

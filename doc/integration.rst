@@ -372,13 +372,61 @@ layout, with its own cells and clock tree, in the compact's slot: the same outli
 macros, power grid and supply pins. A die laid out for the compact or the speed grade takes it with no
 change to its floorplan, bumps, feed points or pin plan.
 
-The fixed tile's layout meets 600 ps in the flow's timer (setup +7.7 ps at SS, hold +7.5 ps at FF,
-no failing endpoint in either mode, run 34), and sign-off's slack check passed on it (run 35). It is
-not yet signed off. Its fabric_clk tree reaches the compact's mean arrival at SS, while its core_clk
-tree arrives about 23 ps later than the compact's: a die that balances its core_clk tree to the
-compact's insertion delay must take the fixed tile's own from its views (build/compact600_fix1/views)
-until this is closed. Its reset arcs, power and static drop are in its views and in sign-off's
-reports once the run completes; the speed grade's figures above do not apply to it.
+The fixed tile is signed off at 600 ps (run 36): setup +8.4 ps at SS, hold +7.7 ps at FF. Its clock
+trees are its own, built and then matched at the root so that a die that balances its trees to the
+compact's insertion delay needs no change. Sign-off's mean arrivals at the registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, mean arrival at the registers
+     - SS
+     - TT
+     - FF
+     - Compact (run 21), SS, TT and FF
+   * - core_clk
+     - 331.5 ps
+     - 250.5 ps
+     - 205.9 ps
+     - 332.6, 249.8 and 204.2 ps
+   * - fabric_clk
+     - 187.3 ps
+     - 137.7 ps
+     - 110.0 ps
+     - 189.1, 137.7 and 108.8 ps
+
+Each stays within 2 ps of the compact's, early at SS and late at FF by up to 1.8 ps. Its tree's skew is
+27.0 ps and its port skew 12.6 ps. Its views (build/compact600_fix1/views, make fix1-eco-views) model
+the port timing at 600 ps as the speed grade's do. The reset arcs, from the views' sessions, are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Arc
+     - SS
+     - TT
+     - FF
+     - Bound at 600 ps
+   * - core_rst_n to op_tready
+     - 178.3 ps
+     - 128.2 ps
+     - 100.1 ps
+     - 300 ps
+   * - core_rst_n to res_tvalid
+     - 216.0 ps
+     - 160.1 ps
+     - 128.7 ps
+     - 360 ps
+   * - fabric_rst_n to irq
+     - 133.7 ps
+     - 88.0 ps
+     - 62.4 ps
+     - 625 ps
+
+Power on the sign-off workload at 600 ps, at TT, is 191.0 mW (macros 120.6 mW, clock 27.6 mW, leakage
+0.19 mW), an estimate on the same grounds as the base's, and the static drop on the worst rail is 1.21%
+(8.5 mV) with the compact's feed points. The flow's timer finds no failing endpoint at 625 ps or 652 ps,
+in both modes at SS and FF, so the fixed tile serves every bin.
 
 A die that carries one of the four tiles released before release 1.3 has the reset-window defect when the fabric reset ends while the
 core is in reset, or within its few in-reset cycles after core_rst_n rises, and software makes an

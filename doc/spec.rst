@@ -525,9 +525,11 @@ many for a change to a routed database that keeps its clock tree and scan chains
 is a new layout: the patched RTL is synthesized with the compact's settings and laid out by the
 compact's scripts into build/compact_fix1, with every signal pin put where the compact's floorplan has
 it, and the speed grade's two rounds take it to 600 ps. A die balances its trees to the compact's
-insertion delay, and the new trees come out a few picoseconds (core_clk) to tens of picoseconds
-(fabric_clk) away from it, so round 1 first brings each clock's mean arrival at the registers to the
-compact's, with a delay buffer in front of the root and the sizes of the top buffers. Release 1.3's
+insertion delay. The fixed tile's clock tree has settings of its own (larger cells, a BUFx24 root and
+a skew limit of 45 ps), so that core_clk comes out a little early rather than late, and round 1 then
+brings each clock's mean arrival at the registers to the compact's, with delay buffers in front of the
+root and the sizes of the top buffers. Round 2 also sizes the drivers of the scan_en and test_mode
+trees, whose slew no repair sees while both modes hold them constant. Release 1.3's
 fixed tile was a patch on the speed grade's routed database instead; its patch stage stays in
 flow/scutum_spgemm_compact600_fix1 and runs at commit 1377832.
 
@@ -545,14 +547,14 @@ flow/scutum_spgemm_compact600_fix1 and runs at commit 1377832.
      - the compact's: outline, pins and pin order, macros, grid
    * - synthesized cells at 625 ps, registers
      - 87,676, 27,555 (the compact's)
-     - 93,086, 28,437
+     - 93,050, 28,437 (sign-off's count)
    * - utilization of the scan-inserted netlist
      - 64.6%
      - 65.9%, under the floorplan's ceiling of 66%
    * - mean clock arrivals of core_clk and fabric_clk at SS, TT and FF
      - within 0.1 ps of the compact's (run 26)
-     - fabric_clk brought to the compact's at SS in the flow's timer by round 1; core_clk about 23 ps
-       later than the compact's, open (runs 34 and 35)
+     - within 2 ps of the compact's: core_clk 331.5, 250.5 and 205.9 ps, fabric_clk 187.3, 137.7 and
+       110.0 ps (run 36)
 
 Its sign-off configuration is signoff/scutum_spgemm_compact600_fix1.toml, with the speed grade's
 limits under the fixed tile's name, the fixed tile's bound on the release of fabric_rst_n

@@ -350,3 +350,12 @@ cells plus macros.
      - as run 34
      - not run at landing
      - as run 34
+   * - 36 fixed tile: testbench fix, own clock tree, scan_en slew, signoff --record
+     - 0a6b60d, 8719596; record 6ee32c5
+     - SIGNOFF PASS (29 checks, goals 15 of 15): clock arrivals within 2 ps of the compact's at SS, TT and FF, electrical 13 of 13, gatesim 24 of 24
+     - +10.0 at 600 ps (flow); +8.4 (sign-off)
+     - 0
+     - +5.8 (flow); +7.7 (sign-off)
+     - 54 and 3 tracks at global route
+     - 0 (default draw)
+     - 39,596 (18,529 cells, 21,067 macros, routed)

@@ -18,17 +18,10 @@ taken to 600 ps by the speed grade's two rounds.
 ![Routed layout](runs/layout_routed.png)
 
 This revision lays out the fixed tile anew, since the fold unit's schedule adds about 150 registers
-to each merge engine. It is not signed off yet. Its layout meets 600 ps in the flow's timer (setup +7.7 ps at SS, hold
-+7.5 ps at FF, no failing endpoint in either mode), routes with no violation, keeps the speed grade's
-slot, and sign-off's run on it (run 35, a working copy of commit 77af234 with --record) had passed
-lock, size, structure, placement, design, frozen, rtl, equiv, bench, LVS, crossings, grid, coverage,
-parasitics, slack (42 of 42), corners, macros and power when this revision landed, and had failed
-electrical (15 pins at SS see a slew of 338.4 ps against 320 ps) and gatesim, whose limits run fails
-in the new merge-rate job because the patched testbench's own expected values read a variable that it
-never set (they change with the start while the netlist's results do not, run 35). Its other checks
-had not finished, and core_clk's mean
-arrival at the registers stands about 23 ps later than the compact's in the flow's timer, against
-a goal of 2 ps (run 34), so that goal is expected to fail too. The released tiles' sign-offs are those of release 1.1 (run 23,
+to each merge engine, and signs it off: SIGNOFF PASS at 600 ps with --record (run 36, commit 8719596;
+29 checks passed, goals 15 of 15), setup +8.4 ps at SS and hold +7.7 ps at FF, with both clocks'
+mean arrivals within 2 ps of the compact's at SS, TT and FF, so that it takes the compact's slot. It
+has not had a release run. The released tiles' sign-offs are those of release 1.1 (run 23,
 commit 8c04d54: SIGNOFF PASS on the base at 652 ps, ECO round 1 at 625 ps and the compact at 625 ps),
 release 1.2 (run 27, commit ef1080f: the speed grade at 600 ps) and release 1.3 (run 30, commit
 1377832: the first fixed tile, a functional ECO on the speed grade's routed database), whose
@@ -61,31 +54,32 @@ The figures of the base, the ECO revision and the compact are from run 23 (relea
 whole runs of the three configurations in `make signoff SIGNOFF_FLAGS=--release` from a clean
 checkout of 8c04d54, and our own checks in the same command. The speed grade's are from run 27
 (release 1.2), whose figures equal those of run 26, its record. Release 1.3's fixed tile's are from run 30
-(release 1.3), whose figures equal those of run 29, its record. The routed layouts are identical to
+(release 1.3), whose figures equal those of run 29, its record. The new fixed tile's are from run 36:
+sign-off with --record at 8719596, the flow's timer and our own checks on the same layout. The routed layouts are identical to
 those of runs 17 (base and ECO revision) and 21 (compact), each record check found the recorded
 figures equal, and the base's and the compact's sign-off reports equal those of runs 22 and 21 in
 every figure but the simulation's run time. The compact's routed layout is pictured in
 runs/compact_routed.png.
 
-| Target | Specification | Base, 652 ps | ECO round 1, 625 ps | Compact, 625 ps | Speed grade, 600 ps | Release 1.3's fixed tile, 600 ps |
-|---|---|---|---|---|---|---|
-| core clock period, func | 652 ps, then 625 ps; 600 ps for the speed grade | met: setup +20.2 ps at SS, +111.7 at TT, +159.9 at FF | met: setup +8.9 ps at SS, +98.5 at TT, +145.1 at FF | met: setup +16.9 ps at SS, +104.8 at TT, +144.0 at FF; at 652 ps +15.5 at SS (flow's timer) | met in both timers: setup +7.3 ps at SS, +89.4 at TT, +133.0 at FF (sign-off), +10.0 at SS (flow's timer); at 625 and 652 ps +22.6 and +36.1 at SS (flow's timer) | met in both timers: setup +7.3 ps at SS, +89.4 at TT, +133.0 at FF (sign-off), +10.0 at SS (flow's timer); at 625 and 652 ps +22.6 and +36.1 at SS (flow's timer) |
-| hold, func | slack >= 0 at SS and FF | +22.1 ps at SS, +13.1 at TT, +1.9 at FF | +24.9 ps at SS, +15.2 at TT, +8.1 at FF | +21.9 ps at SS, +12.8 at TT, +7.6 at FF | +21.9 ps at SS, +13.3 at TT, +7.6 at FF | +21.9 ps at SS, +13.3 at TT, +7.6 at FF |
-| scan shift mode, 5 ns | setup and hold >= 0 | setup +2108.8 ps at SS, hold +1.9 ps at FF | setup +2108.8 ps at SS, hold +8.1 ps at FF | setup +2164.0 ps at SS, hold +7.6 ps at FF | setup +2207.3 ps at SS, hold +7.6 ps at FF | setup +2207.3 ps at SS, hold +7.6 ps at FF |
-| clock tree | slew at most 60 ps at TT; port registers within 5% or 30 ps of the mean | slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps (core_clk, SS) | the base's tree, unchanged: slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps | its own tree: slew 27.1 ps, skew 24.2 ps, port skew 10.4 ps, latency 333 ps | the compact's tree, unchanged: slew 27.1 ps, skew 24.2 ps, port skew 10.3 ps; mean arrivals within 0.1 ps of the compact's at SS, TT and FF (core_clk 332.6, 249.8, 204.2 ps) | the speed grade's tree, unchanged: slew 27.1 ps, skew 24.2 ps, port skew 10.4 ps; mean arrivals within 0.1 ps of the compact's at SS, TT and FF |
-| router violations, DRC, LVS | none | 0; DRC 0 markers in rules that stock blocks pass (138 of 690 windows; 169,516 markers in the 15 rules that stock blocks break); LVS passes | 0; DRC 0 (138 windows; 169,529 stock markers); LVS passes | 0; DRC 0 (128 of 638 windows; 167,050 stock markers; three further draws also 0, run 23); LVS passes | 0; DRC 0 (default draw; 167,043 stock markers); LVS passes | 0; DRC 0 (default draw; 167,045 stock markers); LVS passes |
-| static IR drop | 2.5% per rail | 0.97% (6.8 mV), fed at 210 VDD and 200 VSS points under the bumps | 1.00% (7.0 mV), at the same points | 1.21% (8.5 mV), fed at 175 VDD and 140 VSS points | 1.23% (8.6 mV), at the compact's feed points | 1.23% (8.6 mV), at the compact's feed points |
-| power (estimate: typical-only memory views) | macros 24 x 4 + 12 x 2 = 120 mW | 185.9 mW at TT on the workload, of which macros 120.5, clock 25.7, leakage 0.18 | 188.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 26.7, leakage 0.18 | 193.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 31.2, leakage 0.22 | 196.7 mW at TT on the workload at 600 ps, of which macros 120.6, clock 32.5, leakage 0.22 | 196.5 mW at TT on the workload at 600 ps, of which macros 120.6, clock 32.4, leakage 0.22 |
-| SLVT share (make check-vt) | at most 35%, base at or under about 25% | 10.4% of 99,822 standard cells | 10.3% of 100,305 | 13.2% of 100,650 | 13.2% of 101,066 | 13.2% of 101,066 |
-| ECO changes | under 4% of the base's cells added or moved (of the compact's for the speed grade) | | 483 added, 1 moved: 484, against at most 3,992 (4% of 99,822); 101 resized |  | 416 added, 11 moved: 427, against fewer than 4,026 (4% of the compact's 100,650); 270 resized | 2 added, 2 removed, 0 moved: 4, against at most 1,010 (1% of the speed grade's 101,066); 0 resized |
-| frozen design | RTL, logic, macros, pins, grid, clock tree, outline | | sign-off's frozen check and make check-frozen pass; equivalent to the RTL | a new layout of the frozen RTL (9d0aba4) | sign-off's frozen check against the compact (ports, logic, clock tree, pins, pin order, outline, M8 and M9) and make compact600-check-frozen pass; equivalent to the RTL; the LEF equals the compact's in outline and every pin | sign-off's frozen check against the speed grade (ports, clock tree, pins, pin order, outline, M8 and M9) and make fix1-check-frozen pass; the logic changes in the two stages of u_regs.u_flag_sync only; equivalent to the patched RTL; the LEF equals the speed grade's in outline and every pin |
-| utilization, outline | 58%, 4:3, fixed at RTL freeze | 58% of the scan-inserted netlist in a die of 299.16 x 224.37 um (67,122.5 um2); 60.1% routed | the same outline | 64.6% of the scan-inserted netlist in a die of 282.96 x 212.22 um (60,049.8 um2, at most 60,410); 67.7% routed | the compact's outline; 67.7% routed | the compact's outline; 67.7% routed |
-| merge rate, sustained workload | at least 5.4 triples per pass cycle | 5.54 | the same RTL | 5.54 | 5.54 | 5.54 |
-| synthesized cells | about 80,000 planned, ceiling 160,000 | 88,062 (27,555 flip-flops), 99,822 placed with scan, tree and repair | 100,305 placed, 60.2% routed | 87,676 at 625 ps (27,555 flip-flops), 100,650 placed | the compact's netlist, 101,066 placed | 88,310 from the patched RTL at 625 ps (files.synth); the speed grade's netlist with the patch, 101,066 placed |
-| macros | 36 | 36 (12 fakeram7_256x32, 24 fakeram_256x64) | the same 36, in the same places | the same 36, stacked two high in the west | the compact's 36, in the same places | the speed grade's 36, in the same places |
-| coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | the same RTL | 99.6% of lines, 99.1% of branches | 99.6% of lines, 99.1% of branches | 99.6% of lines, 99.1% of branches (patched RTL) |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; a second draw (seed 7) 28 of 30, 18 of 20 (run 05) | the same RTL | 27 of 30, 19 of 20 (the same draw) | 27 of 30, 19 of 20 (the same draw) | 27 of 30, 19 of 20 (patched RTL, the same draw) |
-| equivalence, gate-level simulation, scan chains | proved; bench passes on both netlists; every chain shifts | EQUIVALENT; gatesim 24 of 24; 16 of 16 chains | EQUIVALENT (make eco-eq and sign-off's equiv); gatesim 24 of 24; 16 of 16 chains (make eco-check-scan) | EQUIVALENT; gatesim 24 of 24; 16 of 16 chains | EQUIVALENT (make compact600-eco-eq and sign-off's equiv); gatesim 24 of 24; 16 of 16 chains | EQUIVALENT to the patched RTL (make fix1-eco-eq and sign-off's equiv and rtl); gatesim 24 of 24 with the patched testbench; 16 of 16 chains |
+| Target | Specification | Base, 652 ps | ECO round 1, 625 ps | Compact, 625 ps | Speed grade, 600 ps | Release 1.3's fixed tile, 600 ps | Fixed tile, new layout, 600 ps |
+|---|---|---|---|---|---|---|---|
+| core clock period, func | 652 ps, then 625 ps; 600 ps for the speed grade | met: setup +20.2 ps at SS, +111.7 at TT, +159.9 at FF | met: setup +8.9 ps at SS, +98.5 at TT, +145.1 at FF | met: setup +16.9 ps at SS, +104.8 at TT, +144.0 at FF; at 652 ps +15.5 at SS (flow's timer) | met in both timers: setup +7.3 ps at SS, +89.4 at TT, +133.0 at FF (sign-off), +10.0 at SS (flow's timer); at 625 and 652 ps +22.6 and +36.1 at SS (flow's timer) | met in both timers: setup +7.3 ps at SS, +89.4 at TT, +133.0 at FF (sign-off), +10.0 at SS (flow's timer); at 625 and 652 ps +22.6 and +36.1 at SS (flow's timer) | met in both timers: setup +8.4 ps at SS, +97.5 at TT, +143.6 at FF (sign-off), +10.0 at SS (flow's timer); no failing endpoint at 625 or 652 ps (flow's timer) |
+| hold, func | slack >= 0 at SS and FF | +22.1 ps at SS, +13.1 at TT, +1.9 at FF | +24.9 ps at SS, +15.2 at TT, +8.1 at FF | +21.9 ps at SS, +12.8 at TT, +7.6 at FF | +21.9 ps at SS, +13.3 at TT, +7.6 at FF | +21.9 ps at SS, +13.3 at TT, +7.6 at FF | +21.1 ps at SS, +13.6 at TT, +7.7 at FF |
+| scan shift mode, 5 ns | setup and hold >= 0 | setup +2108.8 ps at SS, hold +1.9 ps at FF | setup +2108.8 ps at SS, hold +8.1 ps at FF | setup +2164.0 ps at SS, hold +7.6 ps at FF | setup +2207.3 ps at SS, hold +7.6 ps at FF | setup +2207.3 ps at SS, hold +7.6 ps at FF | setup +2208.4 ps at SS, hold +7.7 ps at FF |
+| clock tree | slew at most 60 ps at TT; port registers within 5% or 30 ps of the mean | slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps (core_clk, SS) | the base's tree, unchanged: slew 34.3 ps, skew 22.3 ps, port skew 6.2 ps, latency 335 ps | its own tree: slew 27.1 ps, skew 24.2 ps, port skew 10.4 ps, latency 333 ps | the compact's tree, unchanged: slew 27.1 ps, skew 24.2 ps, port skew 10.3 ps; mean arrivals within 0.1 ps of the compact's at SS, TT and FF (core_clk 332.6, 249.8, 204.2 ps) | the speed grade's tree, unchanged: slew 27.1 ps, skew 24.2 ps, port skew 10.4 ps; mean arrivals within 0.1 ps of the compact's at SS, TT and FF | its own tree: slew 33.7 ps, skew 27.0 ps, port skew 12.6 ps; mean arrivals within 2 ps of the compact's at SS, TT and FF (core_clk 331.5, 250.5, 205.9 ps; fabric_clk 187.3, 137.7, 110.0 ps) |
+| router violations, DRC, LVS | none | 0; DRC 0 markers in rules that stock blocks pass (138 of 690 windows; 169,516 markers in the 15 rules that stock blocks break); LVS passes | 0; DRC 0 (138 windows; 169,529 stock markers); LVS passes | 0; DRC 0 (128 of 638 windows; 167,050 stock markers; three further draws also 0, run 23); LVS passes | 0; DRC 0 (default draw; 167,043 stock markers); LVS passes | 0; DRC 0 (default draw; 167,045 stock markers); LVS passes | 0; DRC 0 (default draw, 128 of 638 windows; 167,920 stock markers); LVS passes |
+| static IR drop | 2.5% per rail | 0.97% (6.8 mV), fed at 210 VDD and 200 VSS points under the bumps | 1.00% (7.0 mV), at the same points | 1.21% (8.5 mV), fed at 175 VDD and 140 VSS points | 1.23% (8.6 mV), at the compact's feed points | 1.23% (8.6 mV), at the compact's feed points | 1.21% (8.5 mV), at the compact's feed points |
+| power (estimate: typical-only memory views) | macros 24 x 4 + 12 x 2 = 120 mW | 185.9 mW at TT on the workload, of which macros 120.5, clock 25.7, leakage 0.18 | 188.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 26.7, leakage 0.18 | 193.6 mW at TT on the workload at 625 ps, of which macros 120.6, clock 31.2, leakage 0.22 | 196.7 mW at TT on the workload at 600 ps, of which macros 120.6, clock 32.5, leakage 0.22 | 196.5 mW at TT on the workload at 600 ps, of which macros 120.6, clock 32.4, leakage 0.22 | 191.0 mW at TT on the workload at 600 ps, of which macros 120.6, clock 27.6, leakage 0.19 |
+| SLVT share (make check-vt) | at most 35%, base at or under about 25% | 10.4% of 99,822 standard cells | 10.3% of 100,305 | 13.2% of 100,650 | 13.2% of 101,066 | 13.2% of 101,066 | 9.5% of 106,869 |
+| ECO changes | under 4% of the base's cells added or moved (of the compact's for the speed grade) | | 483 added, 1 moved: 484, against at most 3,992 (4% of 99,822); 101 resized |  | 416 added, 11 moved: 427, against fewer than 4,026 (4% of the compact's 100,650); 270 resized | 2 added, 2 removed, 0 moved: 4, against at most 1,010 (1% of the speed grade's 101,066); 0 resized | a new layout; its rounds 1 and 2 added 464 cells, moved 48 and resized 305 |
+| frozen design | RTL, logic, macros, pins, grid, clock tree, outline | | sign-off's frozen check and make check-frozen pass; equivalent to the RTL | a new layout of the frozen RTL (9d0aba4) | sign-off's frozen check against the compact (ports, logic, clock tree, pins, pin order, outline, M8 and M9) and make compact600-check-frozen pass; equivalent to the RTL; the LEF equals the compact's in outline and every pin | sign-off's frozen check against the speed grade (ports, clock tree, pins, pin order, outline, M8 and M9) and make fix1-check-frozen pass; the logic changes in the two stages of u_regs.u_flag_sync only; equivalent to the patched RTL; the LEF equals the speed grade's in outline and every pin | sign-off's frozen check against the speed grade (ports, pins, pin order, outline, M8 and M9) and make fix1-check-frozen pass; equivalent to the patched RTL; the LEF equals the speed grade's in outline and every pin |
+| utilization, outline | 58%, 4:3, fixed at RTL freeze | 58% of the scan-inserted netlist in a die of 299.16 x 224.37 um (67,122.5 um2); 60.1% routed | the same outline | 64.6% of the scan-inserted netlist in a die of 282.96 x 212.22 um (60,049.8 um2, at most 60,410); 67.7% routed | the compact's outline; 67.7% routed | the compact's outline; 67.7% routed | the compact's outline; 65.9% of the scan-inserted netlist; 68.8% routed |
+| merge rate, sustained workload | at least 5.4 triples per pass cycle | 5.54 | the same RTL | 5.54 | 5.54 | 5.54 | 5.53; 5.59 on the merge-rate workload, whose keys recur in every k-step |
+| synthesized cells | about 80,000 planned, ceiling 160,000 | 88,062 (27,555 flip-flops), 99,822 placed with scan, tree and repair | 100,305 placed, 60.2% routed | 87,676 at 625 ps (27,555 flip-flops), 100,650 placed | the compact's netlist, 101,066 placed | 88,310 from the patched RTL at 625 ps (files.synth); the speed grade's netlist with the patch, 101,066 placed | 93,050 from the patched RTL at 625 ps (28,437 flip-flops), 106,869 placed |
+| macros | 36 | 36 (12 fakeram7_256x32, 24 fakeram_256x64) | the same 36, in the same places | the same 36, stacked two high in the west | the compact's 36, in the same places | the speed grade's 36, in the same places | the compact's 36, in the same places |
+| coverage | 90% of lines and branches | 99.6% of lines, 99.1% of branches | the same RTL | 99.6% of lines, 99.1% of branches | 99.6% of lines, 99.1% of branches | 99.6% of lines, 99.1% of branches (patched RTL) | 99.4% of lines, 98.6% of branches (patched RTL) |
+| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20; a second draw (seed 7) 28 of 30, 18 of 20 (run 05) | the same RTL | 27 of 30, 19 of 20 (the same draw) | 27 of 30, 19 of 20 (the same draw) | 27 of 30, 19 of 20 (patched RTL, the same draw) | 27 of 30, 18 of 20 (patched RTL, the same draw); the new survivor fails the fold unit's own test (make check-fold-unit-mutant) |
+| equivalence, gate-level simulation, scan chains | proved; bench passes on both netlists; every chain shifts | EQUIVALENT; gatesim 24 of 24; 16 of 16 chains | EQUIVALENT (make eco-eq and sign-off's equiv); gatesim 24 of 24; 16 of 16 chains (make eco-check-scan) | EQUIVALENT; gatesim 24 of 24; 16 of 16 chains | EQUIVALENT (make compact600-eco-eq and sign-off's equiv); gatesim 24 of 24; 16 of 16 chains | EQUIVALENT to the patched RTL (make fix1-eco-eq and sign-off's equiv and rtl); gatesim 24 of 24 with the patched testbench; 16 of 16 chains | EQUIVALENT to the patched RTL (make fix1-eco-eq and sign-off's equiv and rtl); gatesim 24 of 24 with the patched testbench; 16 of 16 chains |
 
 ## Revisions
 
@@ -104,7 +98,7 @@ tags are kept in the repository as well.
 | release 1.2 | ef1080f | v1.2 | the speed grade signed off by one `make release` from a clean checkout, with the release bars, and the three released layouts rebuilt equal to release 1.1's (run 27) |
 | fixed tile, 600 ps | 08998d2 | | `make fix1-eco`: the reset-window fix as a functional ECO on the speed grade's round 2 (runs 28 and 29), signed off with `--record` (run 29, record 1da4b31) |
 | release 1.3 | 1377832 | v1.3 | the fixed tile signed off by one `make release` from a clean checkout, with the release bars, and the four released layouts rebuilt equal to release 1.2's (run 30) |
-| fixed tile, new layout, 600 ps | 77af234 | | the fold unit's schedule (runs 33 and 34) and the fixed tile laid out anew in the compact's slot; sign-off (run 35) not complete |
+| fixed tile, new layout, 600 ps | 8719596 | | the fold unit's schedule (run 33) and the fixed tile laid out anew in the compact's slot (runs 34 and 36), signed off with `--record` (run 36, record 6ee32c5) |
 
 ## Building and checking
 
@@ -116,7 +110,8 @@ floorplan, the routed layout, the SLVT share and the scan chains, and the failin
 and frozen-grid checks, each beside a case that it must fail. `.ci/run` installs what these need and
 runs it. CI also runs the fixed tile's patched testbench on the patched RTL and the same testbench
 on the frozen RTL, which must fail, the directed test of a START after a fabric reset alone, and the
-fold unit's own test on the fixed tile's unit and on the released one, which must fail. The ECO
+fold unit's own test on the fixed tile's unit, on the released one and on a copy with sign-off's
+surviving mutant 103, both of which must fail. CI took 89 minutes at the last landing. The ECO
 rounds, the compact's layout, the speed grade and the fixed tile's layout run in `make signoff` and
 `make release`, not in CI; CI sees only the failing cases of the compact's floorplan
 check, the released-layout comparison and the abstract comparison. Stages are redone only when the
@@ -137,10 +132,10 @@ content of their inputs changes, and `build/` holds every result.
 | `make check-floorplan`, `make check-route`, `make check-vt`, `make check-scan` | the floorplan and scan targets on the placed layout, the routed layout against signoff/pending, the SLVT share, and the scan shift simulation through every chain; each has a `-fails` target that must see it fail, as do the views' own check (`check-views-fails`) and `check-frozen` |
 | `make power-sources` | sign-off's supply feed points under the bumps, from the routed grid |
 | `make compact600-TARGET` | any target above for the speed grade at 600 ps (`LAYOUT=compact600`): `make compact600-eco` runs its rounds on the compact's routed database into `build/compact600/` with the settings and fixes in `flow/scutum_spgemm_compact600/`, and `compact600-eco-timing`, `-eco-views`, `-eco-eq`, `-eco-checks` and `-check-abstract` (its LEF against the compact's) work as for the ECO revision; `make signoff-compact600` signs it off, and `make signoff` runs it after the compact |
-| `make fix1-TARGET` | any target above for the fixed tile (`LAYOUT=compact600_fix1`): `make fix1-eco` applies the patches of `eco/fix1/` in order (rtl.patch and fold.patch; tb.patch and tb_fold.patch) to copies of `rtl/` and `tb/`, synthesizes and lays out the patched RTL with the compact's flow into `build/compact_fix1/` (`make compact_fix1-TARGET`), with every signal pin where the compact has it, and runs the speed grade's rounds on it into `build/compact600_fix1/`, the first of which also brings each clock's mean arrival to the compact's; `-eco-views`, `-eco-eq`, `-check-abstract` (against the speed grade's LEF) and `-eco-own-checks` work as for the speed grade; `make signoff-fix1` signs it off, and `make signoff` runs it after the speed grade |
+| `make fix1-TARGET` | any target above for the fixed tile (`LAYOUT=compact600_fix1`): `make fix1-eco` applies the patches of `eco/fix1/` in order (rtl.patch and fold.patch; tb.patch and tb_fold.patch) to copies of `rtl/` and `tb/`, synthesizes and lays out the patched RTL with the compact's flow into `build/compact_fix1/` (`make compact_fix1-TARGET`), with every signal pin where the compact has it and a clock tree of its own settings (`flow/scutum_spgemm_compact600_fix1/cts_settings.tcl`), and runs the speed grade's rounds on it into `build/compact600_fix1/`, the first of which also brings each clock's mean arrival to the compact's and the second of which sizes the drivers of the scan_en and test_mode trees for slew; `-eco-views`, `-eco-eq`, `-check-abstract` (against the speed grade's LEF) and `-eco-own-checks` work as for the speed grade; `make signoff-fix1` signs it off, and `make signoff` runs it after the speed grade |
 | `make check-window-fails`, `make check-fix1-function` | the patched testbench on the frozen RTL, which must fail every run on the reset-window checks, and sign-off's bench of the patched testbench on the patched RTL; both run in CI |
 | `make check-fix1-start`, `make check-fix1-start-fails` | the directed test of a START in the first cycle after a fabric reset alone, on the patched RTL, and on a copy whose flag synchronizer resets to 1, which must fail; both run in CI; `make check-fix1-start-netlist` runs it on the fixed tile's routed netlist, once `make fix1-eco` has built it |
-| `make check-fold-unit`, `make check-fold-unit-fails` | the fold unit's own random test on the fixed tile's unit, and on the released unit, which must fail because it holds the tree; both run in CI |
+| `make check-fold-unit`, `make check-fold-unit-fails`, `make check-fold-unit-mutant` | the fold unit's own random test on the fixed tile's unit, on the released unit, which must fail because it holds the tree, and on a copy of the fixed tile's unit with sign-off's surviving mutant 103, which must fail too; all three run in CI |
 | `make release` | the fixed tile built and signed off (`SIGNOFF_FLAGS=--release`), its own checks beside the sign-off, and beside them the base and ECO round 1 rebuilt, then the four tiles released up to release 1.2 compared with release 1.2's routed DEFs (`make check-released`, against runs/release_1_2_layouts.sha256) |
 | `make compact-TARGET` | any target above for the compact derivative (`LAYOUT=compact`): its synthesis at 625 ps and layout in `build/compact/`, its views, its checks with its own floorplan targets, and `make compact-timing-652`, the routed compact timed at 652 ps; `make signoff-compact` signs it off, and `make signoff` runs it after the base and the ECO revision |
 
@@ -166,7 +161,7 @@ signoff/scutum_spgemm_compact600_fix1.toml` (the fixed tile) is a sign-off.
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `tb/` | the self-checking testbench, and the scan shift testbench of the netlist |
 | `constraints/` | the SDC of each mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts; the compact's own floorplan, macro, pin and placement scripts and floorplan targets in `flow/scutum_spgemm_compact/`; the speed grade's round settings and fixes in `flow/scutum_spgemm_compact600/`; the fixed tile's patch stage in `flow/scutum_spgemm_compact600_fix1/` |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, ECO and view scripts; the compact's own floorplan, macro, pin and placement scripts and floorplan targets in `flow/scutum_spgemm_compact/`; the speed grade's round settings and fixes in `flow/scutum_spgemm_compact600/`; the fixed tile's clock tree settings, round fixes and the patch stage of release 1.3 in `flow/scutum_spgemm_compact600_fix1/` |
 | `scripts/` | the GDS merge, the routed-layout gate, the Vt, floorplan, scan, views and frozen-grid checks, the abstract comparison, the ECO's path report, the functional ECO's cone finder, the configurations' merged settings, the feed points |
 | `signoff/` | the sign-off configurations of the base, the ECO revision, the compact, the speed grade and the fixed tile, their shared settings, the locked limits and the supply feed points; a pending list when an item is open (none is now) |
 | `runs/` | the runs table, a record of each run that decided something, runs/signoff.csv, the layout sums of releases 1.1 and 1.2, and the layout pictures |
@@ -213,13 +208,18 @@ signoff/scutum_spgemm_compact600_fix1.toml` (the fixed tile) is a sign-off.
   tile passed (30 checks, record 18 of 18). The speed grade's sign-off was not run again, and stands as run 27. Make signoff
   now runs one sign-off at a time (about four hours for all five), which has not been run whole.
 - In release 1.3's fixed tile, DRC ran on sign-off's default draw of windows only (runs 29 and 30).
-- The fixed tile of this revision is not signed off (run 35). Open: the slew of 15 pins at SS, which
-  an ECO step can size away; the patched testbench's first merge-rate job, whose expected values
-  depend on a bench variable that it never sets, so gatesim fails on it; core_clk's insertion delay, about 23 ps later than the compact's, since
-  the new tree for the larger netlist is deeper in part and a late tree cannot be made early from its
-  root (run 34); sign-off's checks that had not finished at landing (mutants, gate-level simulation,
-  DRC, IR, power, clocks, goals, record). runs/signoff.csv still holds release 1.3's fixed tile's
-  record, so a release run of this tile cannot pass the record check until a --record run completes.
+- The fixed tile of this revision is signed off with --record (run 36) but has had no release run
+  from a clean checkout, and its layout was built in the working tree, not rebuilt from nothing. Its
+  DRC ran on sign-off's default draw of windows only. Its fabric_clk mean arrival at SS is 1.8 ps
+  under the compact's, against the goal's 2 ps, and no buffer in front of the root brings both SS and
+  FF closer, since the new trees scale between corners a little differently (run 36).
+- Sign-off's timing audit of the fixed tile, whose SDC adds the release bound of
+  constraints/func_fixed.sdc, took about 47 minutes, and sign-off's last check ended 80 minutes
+  after its start (run 36), against 41 minutes for release 1.3's fixed tile (run 30). The cause has
+  not been looked into.
+- Sign-off's mutant 103 in the fold unit survives the testbench, whose merge-rate jobs never make a
+  final add wait a cycle. The fold unit's own test kills it (make check-fold-unit-mutant), but no job
+  of the bench does yet (run 36).
 - The merge-rate jobs of the patched testbench run at E = 6 only, since the bench fixes E and must not
   override parameters; the schedule's search and the fold unit's own test do not depend on E. The
   jobs are in the limits run, since the bench already has the twelve runs that sign-off takes
