@@ -149,7 +149,9 @@ Each clock is early at SS and late at FF, so no buffer in front of the root brin
 closer; the new trees scale between the corners a little differently from the compact's.
 
 The compact and the speed grade rebuilt with the changed tree script give routed DEFs equal to
-release 1.2's (35039019... and 186dfc5b...).
+release 1.2's (35039019... and 186dfc5b...). After sign-off, the comments of the fixed tile's tree
+settings and round 2 were rewritten, and make rebuilt the layout from the tree on: the routed, round 1
+and round 2 DEFs are equal to those signed off (1fdbcff7..., 0bf51cf8..., 59fcd95a...).
 
 Sign-off
 --------

@@ -1,15 +1,14 @@
 # Round 2 of the fixed tile at 600 ps: drive of the scan_en and test_mode trees
 #
 # Both modes hold scan_en and test_mode constant, so this timer gives their trees no slew, and no
-# repair sees them. Sign-off times the slew of every pin whatever the constants, and found one net of
-# the scan_en tree, an INVx1 driving 14 loads, at 338 ps against the limit of 320 ps at SS (run 35).
-# Here the constants are lifted for the fix alone: each buffer or inverter of the two trees whose net
-# reaches a slew within the margin of the limit takes the next drive of its kind, from the root down,
-# until every net of the trees is under the limit by the margin. The constants are then set again.
+# repair sees them, while sign-off times the slew of every pin whatever the constants. Here the
+# constants are lifted for the fix alone: each buffer or inverter of the two trees whose net reaches a
+# slew within the margin of the limit takes the next drive of its kind, from the root down, until every
+# net of the trees is under the limit by the margin. The constants are then set again.
 
 set control_ports {scan_en test_mode}
 set control_cases {func {scan_en 0 test_mode 0} shift {scan_en 1 test_mode 1}}
-# This timer read the net 11 ps slower than sign-off did (349 against 338 ps): 30 ps of margin
+# This timer reads these nets' slew above sign-off's; the margin is 30 ps
 set slew_limit 320.0
 set slew_margin 30.0
 set drive_steps {
