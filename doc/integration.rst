@@ -365,9 +365,9 @@ Fixed tile
 The fixed tile carries two changes to the RTL (the interface document's erratum of the released
 tiles). The fabric's copy of the core's in-reset flag is taken by a synchronizer without reset, so a
 fabric reset that ends while the core is in reset no longer opens a window in which STATUS shows
-CORE_IN_RESET = 0 and a START is taken and then abandoned. The fold unit's schedule keeps the merge
-tree at one triple a cycle whatever the keys' terms, so a pass takes at most its busiest engine's
-reads plus 25 cycles. The schedule adds about 150 registers to each engine, so the tile is a new
+CORE_IN_RESET = 0 and a START is taken and then abandoned. The fold unit's schedule never holds the
+merge tree, whatever the keys' terms, so a pass keeps to the bound of the specification's section
+Merge rate. The schedule adds about 150 registers to each engine, so the tile is a new
 layout, with its own cells and clock tree, in the compact's slot: the same outline, pins and pin order,
 macros, power grid and supply pins. A die laid out for the compact or the speed grade takes it with no
 change to its floorplan, bumps, feed points or pin plan.

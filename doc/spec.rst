@@ -116,15 +116,28 @@ Merge rate
 ----------
 
 Each engine retires one triple a cycle in a pass, so a pass over N evenly spread triples takes about
-N/E cycles. The engines run a pass together, and the pass ends when the last of them finishes. A pass
-takes at most the number of triples that its busiest engine reads plus 25 cycles for the start, the
-tree's and the fold unit's fill and the end, whatever the keys' terms. For example, a job whose first
-set leaves band 0 one run of 128 keys and whose second set adds three k-steps of the same 128 keys
-merges in three passes that read 768 triples in engine 0, and it takes at most 843 pass cycles. The
-released tiles, whose fold unit holds the tree on most keys of three or four terms, take 1,085 (run 33). The
-counters PASS_TRIPLES and PASS_CYCLES give the merge rate. The goal is at least 0.9 triples per pass
-cycle for each engine, 0.9 E in all (5.4 at E = 6), on the testbench's sustained workload, whose bands
-are evenly filled.
+N/E cycles. The engines run a pass together, and the pass ends when the last of them finishes. An
+engine that reads T triples in R runs that hold a triple takes at most T + 2R + 25 pass cycles, whatever
+the keys and their terms, and the pass takes at most the largest of these over the engines. The 25
+cycles are the start up to the fold unit's first triple (at most 9), the root's end mark of each group
+(at most 4), and the fold unit's line, the last write and the count (12). The two cycles a run come
+from the leaf prefetch and the leaf nodes. The prefetch closes each run with an end mark. Unlike a
+read, the mark waits for a free slot in the input's queue and does not take the one that the leaving
+head frees, so when the input is being streamed the mark arrives a cycle after the run's last triple
+has left. In that cycle the leaf node, which moves a triple only when both its inputs show a head,
+moves nothing. The reads that start a run also go ahead of the streamed input's next read in the bank
+arbitration and can cost it one read slot. A node's output buffer hides both cycles while the tree
+takes from the other side, so runs whose keys interleave seldom show them. Runs whose keys do not
+overlap are taken whole one after another, and they show about one of these cycles a run.
+
+For example, a job whose first set leaves band 0 one run of 128 keys and whose second set adds three
+k-steps of the same 128 keys merges in three passes that read 768 triples in six runs in engine 0, so
+it takes at most 768 + 12 + 75 = 855 pass cycles. It took 834 (run 33), and the released tiles, whose
+fold unit holds the tree on most keys of three or four terms, take 1,085 (run 33).
+
+The counters PASS_TRIPLES and PASS_CYCLES give the merge rate. The goal is at least 0.9 triples per
+pass cycle for each engine, 0.9 E in all (5.4 at E = 6), on the testbench's sustained workload, whose
+bands are evenly filled.
 
 Units
 -----

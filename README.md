@@ -12,8 +12,8 @@ same RTL out afresh at 625 ps in a die of 89.5% of the base's area, so that one 
 with either memory bin. Its speed grade takes the compact to 600 ps for the 10.0 Gb/s stack bin by
 two timing ECO rounds on the compact's routed database, and keeps the compact's slot exactly. The
 fixed tile is the tile for a new die of any bin: the same RTL with the reset-window fix and a fold-unit
-schedule that keeps the merge tree at one triple a cycle, laid out afresh in the compact's slot and
-taken to 600 ps by the speed grade's two rounds.
+schedule that never holds the merge tree, laid out afresh in the compact's slot and taken to 600 ps by
+the speed grade's two rounds.
 
 ![Routed layout](runs/layout_routed.png)
 
@@ -220,17 +220,17 @@ signoff/scutum_spgemm_compact600_fix1.toml` (the fixed tile) is a sign-off.
 - Sign-off's mutant 103 in the fold unit survives the testbench, whose merge-rate jobs never make a
   final add wait a cycle. The fold unit's own test kills it (make check-fold-unit-mutant), but no job
   of the bench does yet (run 36).
+- The specification's bound on a pass's cycles (section Merge rate) is worked out from the leaf
+  prefetch and the merge tree, not proved. The bench holds its merge-rate jobs to their reads plus 25
+  cycles a pass, which their few runs allow, and none of its jobs checks the two cycles a run.
 - The merge-rate jobs of the patched testbench run at E = 6 only, since the bench fixes E and must not
   override parameters; the schedule's search and the fold unit's own test do not depend on E. The
   jobs are in the limits run, since the bench already has the twelve runs that sign-off takes
   (run 33).
-- The reset-window test's check with the core released first relies on the core's in-reset flag
-  staying set for about ten core cycles after core_rst_n rises, which the interface document gives only
-  as "a few cycles" (run 28). The released test of a fabric reset alone makes no START in the first
-  cycle after it. Our directed test makes that START in both modes on the patched RTL (make
-  check-fix1-start, in CI) and on release 1.3's fixed tile's routed netlist (make
-  check-fix1-start-netlist, run by hand on the release run's netlist), but it is not part of
-  sign-off's bench (run 31).
+- The released test of a fabric reset alone makes no START in the first cycle after it. Our directed
+  test makes that START in both modes on the patched RTL (make check-fix1-start, in CI) and on
+  release 1.3's fixed tile's routed netlist (make check-fix1-start-netlist, run by hand on the release
+  run's netlist), but it is not part of sign-off's bench (run 31).
 - Release 1.1's run took about 4 hours 10 minutes with two sign-offs side by side at
   `SIGNOFF_JOBS=7`, and left 2.3 GB of 47 GB free at its lowest (run 23). Run 32 ran out of memory
   in the same order, so make signoff now runs one sign-off at a time unless SIGNOFF_SIDE_BY_SIDE=1.
